@@ -1,0 +1,164 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+each fault that they could show with a failing case (R1 to R9). A second
+reading of the revised plan worked five more cases through it on paper,
+without running anything (S1 to S5). The plan was fixed after each reading,
+and the specification holds the fixes.
+
+Each finding names the testbench run, assertion or run record that covers it.
+
+.. coverage results pending first bench and flow runs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All boxes on a path end at t = 5, the stack overflows and the last
+       leaf exits at 5. The restart at tmin 5 hits the same boxes again,
+       because the hit test is closed, so the ray does not end and its
+       pool entry is not freed.
+     - high
+     - A ray restarts only when its last exit is greater than the tmin of
+       its current walk. Otherwise it ends with bit 0 of its final record
+       set.
+     - overflow run (shared far face under a subtree deep enough to
+       overflow), which checks bit 0 and that no record repeats
+   * - R2
+     - A round takes all four staged rays at the end of c0 while lanes 4 to 7
+       free a slot in c0. The window stays busy until c4 and the banks refill
+       it at two rays a cycle, so lanes 6 and 7 get their last beat in c13 or
+       c14.
+     - high
+     - A send register takes the granted rays, so the window refills while
+       they are sent. Eight waiting lanes then end in c10, and the network
+       and the arbiter loop stay at one cycle each. The bound is stated with
+       its conditions.
+     - refill-bound assertion, eight-lane refill run
+   * - R3
+     - The output reads entry 8 (bank 0) while the writer's next entry is 10
+       (bank 0). The single-port bank gets two accesses and one is lost, and
+       at one read and one write a cycle this repeats every cycle.
+     - high
+     - In a read cycle the writer takes a record only if its entry is in the
+       other bank. A three-entry output buffer keeps the read decision on
+       registered state.
+     - bank assertion, leaf drain run, leaf stall run
+   * - R4
+     - A ray that starts inside the box of leaf ``0x7FFFFF`` at tmin +0.0
+       gets a record equal to a final record. The triangle units end the ray
+       early and its pool entry frees while it still walks.
+     - high
+     - Leaf reference ``0x7FFFFF`` is reserved and the model rejects a scene
+       that uses it. The lane marks final records on ``leaf_final``.
+     - reserved-leaf run (leaf ``0x7FFFFE`` entered at +0.0), and the check
+       in all runs that each ray gets a single final record, last
+   * - R5
+     - The target of 8.0 equals the peak of 16 testers at one child every
+       two cycles. A node loop takes at least 12 cycles of fetch plus setup,
+       tests and pop, and four slots with two-child nodes reach about 7.1.
+     - high
+     - The node loop is bounded at 8 x (``RAY_SLOTS`` - 1) cycles for
+       four-child nodes at a 10-cycle node latency. Child beats are buffered
+       per slot and ``s`` and ``c`` are double-buffered. The target is stated
+       with its conditions.
+     - sustained workload run (``box_tests_per_cycle`` at least 8.0), with
+       the loop table checked against it
+   * - R6
+     - A lane requests node N with tag 0, ``rst_n`` pulses, the slot requests
+       the root with tag 0, and N then arrives and is taken as the root. The
+       clk-side watermark copy is also lost in the reset.
+     - high
+     - The node-cache banks share ``rst_n``, and the testbench's node-cache
+       model drops its responses in flight at reset. The clk side loads all
+       configuration copies again before ``ray_in_ready`` rises.
+     - ``rst_n``-alone run in mid-traffic with requests outstanding, a ray
+       and an APB access in the first cycle after the reset, and a check that
+       the watermark still holds
+   * - R7
+     - Texture stage 2, valid flop included, is gated by the valid of stage 1.
+       One transfer loads valid and stops the clock, so ``tex_out_valid``
+       stays high and the tag repeats. From an all-ones start the flop is
+       not cleared.
+     - high
+     - Only tag and data flops are gated. Valid and control flops load every
+       cycle, and a gated register with a reset has its enable ORed with the
+       reset.
+     - texture check in all runs (one ``tex_out_valid`` cycle per transfer,
+       two cycles later), gate-level runs from all-ones and random starts,
+       four-state reset run
+   * - R8
+     - Four slots need about 5,400 scan flops a lane (1,970 um2). To fit the
+       6,000 um2 first planned, the other 19,600 cells would have to average
+       0.073 um2, below the smallest usable gates.
+     - high
+     - The lane and the die are sized from the cell estimate at 0.10 um2 a
+       cell, and sized again from the first synthesis before the outline is
+       frozen.
+     - lane's first synthesis record (cell count and area), placed lane's
+       utilization
+   * - R9
+     - About 2,100 wires cross the spine west of lane column 3, and a 28 um
+       spine has about 1,800 tracks on M2, M4 and M6, with M2 mostly taken by
+       cells. The texture bus unrepeated over 445 um has a slew near 400 ps.
+     - medium
+     - The spine is 57 um tall and holds the texture repeaters.
+     - top's global-route record (congestion map, overflow, texture slew)
+   * - S1
+     - Lane 0 is granted alone in c0 and lanes 1 to 5 free a slot in c0. With
+       the send register sending whole rounds, lane 5 waits for two rounds
+       and gets its last beat in c13.
+     - high
+     - Each send position has its own beat counter and takes a grant in the
+       cycle in which it sends beat 3. Rays being sent count within the
+       bound's eight. Lane 5 then gets its last beat in c10.
+     - refill-bound assertion, staggered refill run (lane 0 granted alone,
+       then lanes 1 to 5 freeing together)
+   * - S2
+     - A ray overflows its stack before it reaches any leaf. Refill had
+       cleared only the stack pointer and the overflow flag, so the restart
+       used the exit distance left by the slot's previous ray.
+     - high
+     - The last exit is loaded from the ray's tmin at refill. The ray then
+       ends without a restart and with bit 0 set.
+     - overflow run, case with an overflow before the first leaf
+   * - S3
+     - A dropped entry D spans 3 to 6 and the last leaf spans 2 to 10. The
+       restart at tmin 10 does not reach D, yet the final record reports a
+       complete walk.
+     - high
+     - Each walk keeps the smallest entry distance among its dropped
+       entries. At a restart, a value below the new tmin sets a sticky flag,
+       which is reported in bit 0 of the final record.
+     - overflow run, case with a dropped subtree below the last exit
+   * - S4
+     - Choosing ``RAY_SLOTS`` by cell count can make the throughput target
+       unreachable. Three slots allow a loop of 16 cycles, and the loop takes
+       at least 18.
+     - high
+     - The node loop is derived first, and ``RAY_SLOTS`` is the smallest
+       value from 3 to 6 whose 8 x (``RAY_SLOTS`` - 1) covers it. The
+       buffered child beats (4 x 81 flops a slot) are counted in the lane's
+       area.
+     - loop table in the specification checked against the sustained
+       workload run, lane's first synthesis record
+   * - S5
+     - ``presetn`` alone could clear the data of a configuration transfer
+       while the clk side was capturing it, so the clk side could take a
+       wrong ``ROOT``. What ``presetn`` alone does was not defined.
+     - high
+     - The transfer data sits in registers that ``presetn`` does not clear.
+       After ``presetn`` the pclk side waits for the acknowledge to be low,
+       then sends all reset values through the normal handshake. The clk-side
+       copies stay unchanged until then.
+     - ``presetn``-alone run in mid-traffic with an APB access in the first
+       cycle after the reset, checking the ``ROOT`` that later rays use

@@ -1,0 +1,991 @@
+=========================
+Urmston-RTU specification
+=========================
+
+Urmston-RTU is the ray traversal unit of one GPU shader core. It walks a
+four-wide compressed bounding-volume hierarchy (BVH) for each ray it is given
+and reports the leaf boxes that the ray enters. Triangle tests happen
+downstream in the triangle units. The block is built in ASAP7 for 900 MHz at
+the slow corner, and the GPU holds 96 of them.
+
+Rays arrive on the west edge and wait in a 512-entry ray pool. A refill arbiter
+hands them to 16 traversal lanes through a butterfly network. Each lane fetches
+nodes from its node-cache bank, tests child boxes, keeps a short stack for
+each of its rays and emits a record for each leaf box that a ray enters. An
+inverse-butterfly network compacts the records into a 512-entry leaf buffer,
+which the triangle units drain on the west edge. The texture unit's 256-bit
+return bus passes straight through the block from west to east.
+
+Normal operation
+================
+
+Before you send rays, you write the root node offset (``ROOT``) and the base
+address of the node memory (``NODE_BASE``) over APB. The block raises
+``ray_in_ready`` once it holds this configuration.
+
+You then send one ray per transfer on the ray port. The block stores the ray in
+the pool and gives it the pool entry index as its ray ID. IDs are handed out in
+arrival order modulo 512, counted from 0 after each clk reset, so you can
+predict the ID of each ray you send. The pool accepts up to one ray per cycle
+while it has a free entry below the high watermark.
+
+As slots free up in the lanes, the arbiter grants them rays in arrival order,
+and each granted ray is sent to its lane in four 64-bit beats. The lane fetches
+the root node and walks the tree. Whenever the ray enters a leaf box, the lane
+emits a leaf record with the ray ID, the leaf reference and the entry distance.
+When the walk ends, the lane emits one final record and the slot takes the next
+ray. The leaf buffer collects the records of all lanes and delivers them on the
+leaf port, one per cycle at most. A ray's pool entry is freed when its final
+record is written into the leaf buffer.
+
+The records of one ray leave in the order the lane emitted them, and the final
+record comes last. Records of different rays can interleave in any order.
+
+Levels and parameters
+=====================
+
+The block is hardened in two levels. The lane is built once and placed 16
+times. The top holds the head and spine logic, the four SRAM macros and the
+lane instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 26 46
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Top
+     - ``urmston_rtu``
+     - one
+     - ray pool, staging window, send register, refill arbiter, refill
+       network, result network, leaf writer and buffer, APB block, texture
+       registers
+   * - Lane
+     - ``rtu_lane``
+     - ``u_lane00`` to ``u_lane15``
+     - ray slots with their stacks, node fetch, node setup, box tester,
+       record queue
+
+The parameters are set in the package ``rtu_pkg`` so that no instance can
+override them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Parameter
+     - Value
+     - Note
+   * - ``LANES``
+     - 16
+     -
+   * - ``RAY_SLOTS``
+     - 5
+     - ray slots per lane, 3 to 6, chosen from the node loop (see Throughput)
+   * - ``STACK_DEPTH``
+     - 8
+     - stack entries per slot
+   * - ``POOL_ENTRIES``
+     - 512
+     -
+   * - ``LEAF_ENTRIES``
+     - 512
+     -
+   * - ``SEND_POSITIONS``
+     - 4
+     - positions of the send register
+   * - ``FINAL_LEAF``
+     - ``0x7FFFFF``
+     - leaf reference reserved for the final record
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``scan_shift``
+     - Use
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - all logic except the APB registers
+   * - ``pclk``
+     - 5.0 ns (200 MHz)
+     - 10 ns
+     - APB registers and their side of the crossing
+
+``clk`` and ``pclk`` are asynchronous. In ``func`` mode ``scan_en`` and
+``test_mode`` are 0, and in ``scan_shift`` mode both are 1. Setup is timed at
+SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF. The clock uncertainty
+is 33 ps for setup and 10 ps for hold.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are active
+low and may be asserted asynchronously at the pins. Scan flops in ASAP7 have no
+asynchronous reset, so all flops in the design use a synchronous reset or
+none. Each reset pin passes through a two-flop reset synchronizer in its
+domain, which the pin bypasses when ``test_mode`` is 1. The synchronized clk
+reset then runs along the spine through two register stages to the lanes.
+
+The clock must run while a reset is asserted, and a reset must be held at the
+pin for at least 4 cycles of its clock. The top's clk logic enters and
+leaves reset two or three cycles after ``rst_n`` changes at the pin, and the
+lanes follow two cycles later.
+
+No port accepts a transfer while the logic behind it is in reset. The table
+gives the level that each port holds during its domain's reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Port
+     - Held at
+     - Reset that controls it
+   * - ``ray_in_ready``
+     - 0
+     - ``rst_n`` (top)
+   * - ``leaf_out_valid``
+     - 0
+     - ``rst_n`` (top)
+   * - ``tex_out_valid``
+     - 0
+     - ``rst_n`` (top)
+   * - ``nodeNN_req_valid``
+     - 0
+     - ``rst_n`` (lane NN)
+   * - ``nodeNN_rsp_ready``
+     - 0
+     - ``rst_n`` (lane NN)
+   * - ``apb_pready``
+     - 0
+     - ``presetn``
+
+``ray_in_ready`` also stays low after a clk reset until all lanes have left
+reset and the clk side holds its first complete copy of the configuration.
+
+Reset of the clk domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the pool, the staging window, the send register, the
+arbiter's slot counts (each restarts at ``RAY_SLOTS``), all lane slots and the
+leaf buffer. Rays accepted before the reset are lost with their records, and
+ray IDs restart at 0. A texture transfer still inside the block is lost.
+
+The node-cache banks share ``rst_n`` with the block, so no response to a
+request made before the reset arrives after it. This is an integration
+requirement.
+
+The clk-side copies of ``ROOT``, ``NODE_BASE`` and ``POOL_WATERMARK`` are
+cleared and loaded again from the APB registers through the crossing. The
+pclk domain is not affected. APB accesses complete as usual during and after
+the clk reset, and the registers keep their values.
+
+Reset of the pclk domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``presetn`` returns the APB registers to their reset values and holds
+``apb_pready`` low. The registers that hold the data of a transfer across the
+crossing, and the pclk side's synchronizer of the acknowledge, are not reset,
+so a transfer in progress completes with the values it started with. After the
+reset the pclk side waits until the acknowledge is low, then sends the reset
+values of all registers through the normal handshake. The clk-side copies
+keep their values until that transfer arrives.
+
+Once the reset values arrive, the watermarks apply at once, and ``ROOT`` and
+``NODE_BASE`` apply when the pool is empty, as for any other write. Rays in
+flight finish with the configuration they started with. The pclk side's copy
+of ``STATUS`` reads 0 until the first status transfer after the reset.
+
+After ``presetn`` alone you must write ``ROOT``, ``NODE_BASE`` and
+``POOL_WATERMARK`` again before you send rays that rely on them.
+
+Data formats
+============
+
+The bit layouts of the ray word, the node beats, the refill beats and the
+records are given in the interface description, section Formats. This section
+states what the fields mean.
+
+A ray is one 256-bit word with its origin, inverse direction, tmin and tmax,
+all FP32. The block computes no reciprocal, so you supply the inverse
+direction directly.
+
+Node memory is addressed in 128-bit beats. A node is a header beat followed by
+one beat per child, one to four children. The header holds the node origin
+``p`` (three FP32 values), one 8-bit biased power-of-two exponent ``e`` per
+axis and the child count. A child beat holds six 8-bit quantized planes, a leaf
+flag and a reference. For an internal child the reference is a node offset
+from ``NODE_BASE``. For a leaf it is a 23-bit leaf reference, and the value
+``0x7FFFFF`` is reserved. The reference model rejects a scene that uses it.
+
+A leaf record holds the ray ID, the leaf reference and the entry distance of
+the leaf box. The final record of a ray carries the reserved leaf reference.
+Its bit 0 is set when the walk may have missed part of the tree because of a
+stack overflow (see Traversal). Inside the block a record travels with a
+separate final bit, and the lane marks it on ``leaf_final``.
+
+Arithmetic
+==========
+
+All arithmetic is IEEE single precision (FP32), and the lanes' results are
+bit-exact against the reference model. Subnormals are flushed to zero. A
+subnormal input (a ray field, the node origin, ``s`` or ``c``) reads as a zero
+of the same sign, and results are flushed as described below.
+
+Node setup
+----------
+
+When a header arrives, the lane forms per axis:
+
+* ``s = 2^(e - 127) * d``
+* ``c = (p - o) * d``
+
+where ``o`` is the ray origin and ``d`` its inverse direction. Each operation is
+rounded to nearest even. For ``c`` the difference is rounded first and the
+product second. A setup result is rounded to 24 significant bits as if the
+exponent range were unbounded, and if its magnitude is then below 2^-126 it
+becomes a zero of its sign. Overflow gives an infinity of the result's sign.
+
+The IEEE special cases apply. An infinity times zero and the difference of two
+equal infinities are NaN, and a NaN operand gives NaN. Only whether a value is
+NaN matters, not its payload. An exact zero difference ``p - o`` is +0, and a
+product with a zero operand is a zero whose sign is the XOR of the operands'
+signs. For ``s``, a zero ``d`` gives a zero with the sign of ``d``, and an
+infinite ``d`` an infinity.
+
+Planes
+------
+
+Each plane is ``q * s + c``, where ``q`` is the child's unsigned 8-bit quantized
+coordinate. The value is computed exactly and rounded once to FP32, toward
+minus infinity for an entry plane and toward plus infinity for an exit plane.
+The rounding goes to the FP32 values without subnormals, which gives the
+following results at the edges of the range.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Exact value
+     - Entry plane
+     - Exit plane
+   * - zero
+     - +0
+     - +0
+   * - positive, below 2^-126
+     - +0
+     - +2^-126
+   * - negative, above -2^-126
+     - -2^-126
+     - -0
+   * - above the largest finite value
+     - largest finite value
+     - +infinity
+   * - below minus the largest finite value
+     - -infinity
+     - minus the largest finite value
+
+A zero ``q`` times an infinite ``s`` is NaN. A plane with a NaN operand is NaN.
+
+For an axis whose ``d`` has its sign bit clear, the low plane is the entry plane
+and the high plane the exit plane. For an axis whose ``d`` has its sign bit set
+(-0 and minus infinity included), the low plane is the exit plane and the high
+plane the entry plane. A NaN entry plane counts as minus infinity and a NaN exit
+plane as plus infinity, so a degenerate axis cannot cull a box.
+
+Hit test
+--------
+
+The tester evaluates the following from left to right:
+
+* ``tnear = max(tmin, entry_x, entry_y, entry_z)``
+* ``tfar = min(tmax, exit_x, exit_y, exit_z)``
+
+A later operand replaces the running value only if it is
+strictly greater (for ``max``) or strictly less (for ``min``) by IEEE
+comparison. Of two equal values the earlier one is kept, which fixes the sign
+of a zero result. The child is hit when ``tnear <= tfar`` by IEEE comparison,
+in which -0 equals +0. Its entry distance is ``tnear`` and its exit distance
+``tfar``. ``tmin`` here is the tmin of the current walk. If ``tmin`` or ``tmax``
+is NaN, no child is ever hit.
+
+The tester takes one child every two cycles.
+
+Traversal
+=========
+
+Each slot walks one ray. It holds the following state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - State
+     - Bits
+     - Content
+   * - ray
+     - 224
+     - origin, inverse direction and tmax
+   * - walk tmin
+     - 32
+     - tmin of the current walk
+   * - ray ID
+     - 9
+     -
+   * - last exit
+     - 32
+     - exit distance of the last leaf emitted
+   * - stack
+     - 8 x 97
+     - entries of reference (32), leaf flag (1), entry distance (32) and exit
+       distance (32)
+   * - stack count
+     - 4
+     -
+   * - overflow flag
+     - 1
+     - set when an entry is dropped in the current walk
+   * - sticky flag
+     - 1
+     - set when a restart may have skipped a dropped entry
+   * - dropped minimum
+     - 32
+     - smallest entry distance among entries dropped in the current walk
+
+Refill
+------
+
+When a ray is written into a slot, the stack is emptied, the overflow and
+sticky flags are cleared and the dropped minimum is set to plus infinity. These
+take effect with the write of beat 0. With the write of beat 3, which holds
+tmin, both the walk tmin and the last exit are loaded from the ray's tmin. The
+slot then fetches the root node at offset ``ROOT``.
+
+Walk
+----
+
+All children of a fetched node are tested. The hit children are pushed far to
+near by entry distance, so the nearest hit ends on top. Of two equal entry
+distances the lower child index counts as nearer.
+
+A push onto a full stack drops the deepest entry. Each dropped entry sets the
+overflow flag and lowers the dropped minimum to its entry distance if that is
+smaller. When ``k`` hits are pushed onto a stack of ``n`` entries, the
+``n + k - 8`` deepest entries drop.
+
+The slot then pops the top entry. A leaf entry is emitted as a record, its exit
+distance becomes the last exit, and the slot pops again. An internal entry is
+fetched at its reference.
+
+Restart and end
+---------------
+
+When the slot must pop from an empty stack, the walk ends. What follows
+depends on the overflow flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - Action
+   * - overflow clear
+     - The ray ends. Bit 0 of the final record is the sticky flag.
+   * - overflow set, last exit greater than walk tmin
+     - The ray restarts. The sticky flag is set if the dropped minimum is
+       less than the last exit. The walk tmin takes the last exit, the overflow
+       flag is cleared, the dropped minimum returns to plus infinity, and the
+       root is fetched again.
+   * - overflow set, last exit not greater than walk tmin
+     - The ray ends. Bit 0 of the final record is 1.
+
+The restart needs a last exit strictly greater than the walk tmin because the
+hit test is closed. A box that ends exactly at tmin is still hit, so a restart
+from the same tmin would repeat the same walk without end. Loading the last
+exit from tmin at refill makes a ray that overflows before its first leaf end
+with bit 0 set, instead of restarting from a distance left by an earlier ray.
+
+A restart from the last exit skips the dropped entries whose boxes end before
+that distance. The sticky flag records that such an entry may have existed. A
+final record with bit 0 clear therefore means that no dropped entry was
+skipped.
+
+Each child of a fetched node counts as one box test, which is the figure
+the reference model reports for each ray.
+
+Configuration and status crossing
+=================================
+
+The APB block is the only crossing between ``clk`` and ``pclk``. Each signal
+that crosses passes through the two-flop synchronizer wrapper ``rtu_sync``.
+
+Configuration moves from pclk to clk with a four-phase request and acknowledge
+handshake on held data. Whenever the handshake is idle (request low and the
+synchronized acknowledge low), the pclk side loads the current values of
+``ROOT``, ``NODE_BASE`` and ``POOL_WATERMARK`` into its transfer registers and
+raises the request. The clk side captures the held data when its synchronized
+request is high and its acknowledge low, then raises the acknowledge, and
+drops it again when the synchronized request falls. The clk-side copies are
+therefore refreshed continually.
+
+The clk side applies ``POOL_WATERMARK`` as soon as it captures it. It applies
+``ROOT`` and ``NODE_BASE`` to the lanes only while the pool is empty (no entry
+occupied and no ray in a lane), so a ray sees no change in mid-walk. A
+written value waits until then, and ``STATUS`` shows it as pending.
+
+The clk side holds a written value no later than 12 pclk cycles after the
+access phase of the write. After a clk reset it holds its first complete copy
+no later than 12 pclk cycles after the reset ends at the pin.
+
+Status moves from clk to pclk by the same scheme. The clk side sends a snapshot
+of occupancy, idle, pending configuration and the watermark flags whenever its
+handshake is idle. A ``STATUS`` read returns the last snapshot that has arrived,
+which is at most 24 pclk cycles old.
+
+Refill path
+===========
+
+Ray pool and staging window
+---------------------------
+
+The pool is a circular buffer of 512 entries in two ``fakeram7_256x256`` banks.
+Entry ``e`` lives in bank ``e[0]`` at address ``e[8:1]``. An entry is occupied
+from the write of its ray until the ray's final record is written into the leaf
+buffer. ``ray_in_ready`` is high when the clk logic is out of reset, the
+configuration has been loaded since the last clk reset, the occupancy is below
+the high watermark, and the entry at the fill pointer is free.
+
+A staging window of four 256-bit registers holds the next rays in arrival
+order. It is refilled from both banks, two rays a cycle, while the send
+register is busy. A fill write and a staging read that meet on one bank in one
+cycle are resolved in favour of the staging read, and the ray port drops ready
+for that cycle.
+
+Refill arbiter and send register
+--------------------------------
+
+The arbiter keeps a count of free slots per lane, which starts at
+``RAY_SLOTS`` after reset. A lane reports each freed slot with a one-cycle
+pulse on ``slot_free``. In one cycle the arbiter:
+
+1. adds the pulses to the counts,
+2. marks a lane eligible when its count is above zero and no send position is
+   sending to it,
+3. grants the lowest-numbered eligible lanes, at most as many as there are free
+   send positions and staged rays,
+4. gives the i-th granted lane (in lane order) the i-th staged ray (in arrival
+   order), and
+5. subtracts the grants from the counts.
+
+This loop closes in one cycle and is not pipelined. A lane gets at most one
+ray at a time, because its port takes one beat a cycle.
+
+The send register has four positions, each with its own beat counter. Granted
+rays are copied into free positions at the end of the grant cycle. A position
+sends beats 0 to 3 in the next four cycles and takes a new grant in the cycle
+in which it sends beat 3. The rays not granted move down the window in order.
+
+Refill network
+--------------
+
+The refill network is the butterfly network of *Efficient Permutation
+Instructions for Fast Software Cryptography*, section CROSS, which forms the
+first half of the Benes network described there. It has 16 positions and stage
+distances 8, 4, 2 and 1. Position ``i`` is lane ``i``. Lane ``i + 8`` sits
+directly south of lane ``i``, so the distance-8 stage only crosses the spine
+and the other stages run along it.
+
+In each cycle the beats of the active send positions enter network positions 0
+to ``k - 1`` in the order of their target lanes. Each beat carries 64 bits of
+data, the beat number and the ray ID. Any order-preserving expand from the
+low positions routes on this network without conflict, and the switch settings
+follow from prefix counts of the destination mask. The beat bound for lane
+``L`` enters at position ``r``, the number of destination lanes below ``L``.
+At the stage with distance 2^j it crosses when bit ``j`` of ``r`` differs from
+bit ``j`` of ``L``, and it leaves at position ``L``.
+
+The network is combinational from the send register to the lane's input
+register and takes one cycle.
+
+Refill bound
+------------
+
+In this section a cycle number names the cycle at whose end a register loads.
+``c0`` is the cycle in which the lane loads the ``slot_free`` pulse of the
+freed slot, so the arbiter sees the pulse in ``c1``. A beat sent in cycle ``c``
+loads the lane's input register at the end of ``c`` and the slot at the end of
+``c + 1``.
+
+A freed slot is loaded with beat 3 of its new ray at the end of ``c10`` at the
+latest when all of the following hold in ``c1``:
+
+* the slot's lane has no other slot waiting for a ray,
+* the other waiting slots of all lanes and the rays being sent add up to at
+  most seven, and
+* the pool holds at least eight rays not yet sent.
+
+The top asserts the bound at the send register, where beat 3 for the lane must
+leave no later than ``c9``. In an idle block the slot is granted in
+``c1`` and loaded with beat 3 at the end of ``c6``.
+
+The worst case is eight lanes freeing a slot in ``c0`` with nothing being sent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Cycle
+     - Four lowest lanes
+     - Four other lanes
+   * - c0
+     - slot freed, ``slot_free`` loaded
+     - slot freed, ``slot_free`` loaded
+   * - c1
+     - granted, rays loaded into send positions 0 to 3
+     - counted, no free position
+   * - c2
+     - beat 0 sent, input register loaded
+     - waiting
+   * - c3
+     - beat 1 sent, slot loaded with beat 0 (stack and flags cleared)
+     - waiting
+   * - c4
+     - beat 2 sent, slot loaded with beat 1
+     - waiting
+   * - c5
+     - beat 3 sent, slot loaded with beat 2, positions free
+     - granted, rays loaded into the four positions
+   * - c6
+     - slot loaded with beat 3, walk starts
+     - beat 0 sent
+   * - c7
+     -
+     - beat 1 sent, slot loaded with beat 0 (stack and flags cleared)
+   * - c8
+     -
+     - beat 2 sent, slot loaded with beat 1
+   * - c9
+     -
+     - beat 3 sent, slot loaded with beat 2
+   * - c10
+     -
+     - slot loaded with beat 3, walk starts
+
+The worst case ends exactly at ``c10``. No register stage can therefore be
+added to the refill network or to the arbiter loop. Rays already being sent
+count within the eight because they hold send positions. A ray granted in
+``c0`` frees its position in ``c4``, which is earlier than the rays granted in
+``c1``, so a mix of rays being sent and waiting slots does not end later than
+the case in the table.
+
+The bound cannot hold for more than eight rays in total, or for a lane with
+another slot waiting, because a lane port takes one ray every four cycles.
+
+Result path
+===========
+
+Batches and the result network
+------------------------------
+
+Lanes offer records on ``leaf_valid``. A batch is the set of lanes offering a
+record when the previous batch is used up, leaving out any lane taken in the
+previous cycle. Each cycle up to two records of the batch are taken, in lane
+order. A batch of 16 records therefore takes eight cycles, or 16 while the leaf
+port drains a record every cycle.
+
+The taken records are compacted by the inverse butterfly network of the same
+section, which forms the second half of the Benes network described there. It has 16 positions
+and stage distances 1, 2, 4 and 8. Any order-preserving compress to the low
+positions routes on it without conflict. The record from lane ``L`` with rank
+``r`` (0 or 1) among the records taken in the cycle crosses at the stage with
+distance 2^j when bit ``j`` of ``L`` differs from bit ``j`` of ``r``, and it
+leaves at position ``r``. Positions 0 and 1 feed the leaf writer. Records may
+be pipelined after the take.
+
+Leaf buffer
+-----------
+
+The leaf buffer is a 512-entry FIFO in two ``fakeram_256x64`` banks. Entry ``k``
+lives in bank ``k[0]`` at address ``k[8:1]``. Records enter in order, position 0
+before position 1.
+
+The buffer reads ahead into a three-entry output buffer in flops that drives
+the leaf port. Its read decision depends only on registered state. A bank that
+is read in a cycle is not written in that cycle. The writer therefore takes:
+
+* two records in a cycle without a read,
+* one record in a read cycle if its entry is in the bank not being read, and
+* none otherwise.
+
+The top stops taking records when the buffer, counting the records in flight,
+could overflow. A final record written into the buffer frees the pool entry of
+its ray. The RTL asserts that no bank is read and written in one cycle.
+
+Texture pass-through
+====================
+
+``tex_in_valid``, ``tex_in_tag`` and ``tex_in_data`` are registered twice on
+``clk`` and leave as ``tex_out_*`` two cycles later, with no logic on
+the path. The first stage sits at the west end of the spine and the second at
+the east end, with repeaters in the spine between them. Only the 264 tag and
+data flops of each stage are clock-gated, by that stage's input valid. Both
+valid flops are clocked every cycle and reset to 0, because a valid flop gated
+by itself would repeat its last transfer.
+
+Throughput
+==========
+
+The target is eight box tests per cycle while the pool holds rays. This is the
+peak of the 16 testers at one child every two cycles, so no tester may wait.
+The target applies under these conditions:
+
+* every internal node of the scene has four children,
+* the node-cache bank presents the header beat 10 cycles after the cycle in
+  which it accepts the request, and the child beats in the following cycles
+  without gaps,
+* the scene's rate of leaf records stays below the leaf port's rate of one per
+  cycle, and
+* the pool holds rays that no lane has been sent.
+
+The testbench's sustained workload measures the figure as the number of child
+beats accepted by all lanes per cycle. The window starts in the cycle after
+all lanes have issued node requests with all tags from 0 to
+``RAY_SLOTS - 1``, and it ends in the last cycle in which the pool holds a ray
+not yet sent. The testbench checks the total against the reference model's
+box-test count and prints it as ``box_tests_per_cycle``.
+
+.. sustained workload figure pending first bench run
+
+Node loop
+---------
+
+A four-child node keeps the tester busy for eight cycles. The tester stays
+busy while one slot of the lane is being refilled when the other
+``RAY_SLOTS - 1`` slots together supply one node every eight cycles. Each slot
+must therefore take at most ``8 x (RAY_SLOTS - 1)`` cycles from the acceptance
+of a node request to the presentation of its next request. ``RAY_SLOTS`` is
+the smallest value from 3 to 6 that meets this for the loop derived below. The
+loop takes at least 18 cycles (10 of node latency and 8 of tests), which rules
+out three slots.
+
+The loop is derived cycle by cycle from the lane's RTL, for a four-child
+internal node whose nearest hit is an internal node.
+
+.. loop table values pending RTL
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Step
+     - Cycle
+     - Set by
+   * - node request accepted (``node_req_valid`` and ``node_req_ready``)
+     - 0
+     - definition
+   * - header beat at the node port
+     - 10
+     - node latency
+   * - child beats 1 to 4 at the node port
+     - 11 to 14
+     - node latency
+   * - header in the lane's input register
+     - pending
+     - lane RTL
+   * - node setup issued
+     - pending
+     - lane RTL
+   * - ``s`` and ``c`` ready
+     - pending
+     - ``SETUP_LATENCY``
+   * - children 0 to 3 issued to the tester, one every two cycles
+     - pending
+     - lane RTL
+   * - result of child 3
+     - pending
+     - ``TESTER_LATENCY``
+   * - hits sorted and pushed
+     - pending
+     - lane RTL
+   * - top entry popped, next address formed
+     - pending
+     - lane RTL
+   * - next request presented (``node_req_valid``)
+     - pending
+     - lane RTL
+   * - loop length, at most 32 for ``RAY_SLOTS`` = 5
+     - pending
+     -
+
+The child beats of a node are buffered per slot, and ``s`` and ``c`` are
+double-buffered, so the next node's setup overlaps the current node's tests.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 2:1, fixed at RTL freeze. The lanes sit in
+two rows of eight, north and south of the top's spine, and the head with the
+SRAM column sits at the west end. The sizes below are first sizes from the
+cell estimates. They are derived again from the first synthesis before the
+outline is frozen.
+
+.. first sizes pending first synthesis
+
+Lane area
+---------
+
+A slot holds about 1,470 flops, and most of them are the ray, the stack and the
+buffered child beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Flops
+     - Note
+   * - ray, walk tmin, ray ID, node reference
+     - 297
+     -
+   * - stack
+     - 776
+     - 8 entries of 97 bits
+   * - stack count, flags, last exit, dropped minimum
+     - 70
+     -
+   * - buffered child beats
+     - 324
+     - 4 beats of 81 bits
+   * - one slot
+     - 1,467
+     -
+   * - five slots
+     - 7,335
+     -
+   * - ports, setup and tester pipelines, record queue
+     - 960
+     - as first planned
+   * - lane
+     - about 8,300
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Cells
+     - Area (um2)
+   * - scan flops at 0.3645 um2 (``SDFHx1``)
+     - 8,300
+     - 3,025
+   * - other cells at about 0.10 um2
+     - 19,600
+     - 1,960
+   * - lane cells
+     - 27,900
+     - 4,985
+   * - lane outline at 58% utilization
+     -
+     - 8,595
+
+The five-slot lane is above the planned 25,000 cells and within the lane's
+ceiling of 50,000. Its outline is set to 66 x 131 um (8,646 um2), which starts
+the lane at 57.7% utilization.
+
+Die and regions
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Region
+     - First size (um)
+     - Contents
+   * - Die
+     - 631 x 319
+     - outline 1.98 : 1
+   * - West head
+     - x 0 to 75
+     - SRAM column, then pool control, staging window, send register,
+       arbiter, leaf writer and buffer control, APB block
+   * - North row
+     - y 188 to 319
+     - lanes 00 to 07 from west to east, 66 x 131 each, 4 um channels
+   * - Spine
+     - y 131 to 188
+     - network switches by lane column, texture registers and repeaters,
+       reset and configuration distribution
+   * - South row
+     - y 0 to 131
+     - lanes 08 to 15, mirrored about x (MX)
+
+The die width is the head (75 um) plus eight lanes (528 um) plus seven channels
+of 4 um, which gives 631 um. The height is two lane rows and the spine,
+2 x 131 + 57 = 319 um. Lane ``i`` of the north row spans x = 75 + 70i to
+141 + 70i, and lane ``i + 8`` lies directly south of it. The channels stay well
+under the 12 um limit for plain channels.
+
+The south row is mirrored so that its node-fetch pins face south and its spine
+pins face north. The node-fetch pins of each lane lie on its outer edge,
+directly under the matching die pins.
+
+Spine
+-----
+
+About 2,100 wires cross the spine west of lane column 3. They are the used
+links of both networks, the feed from the staging window, the texture bus, the
+configuration and the control signals. The spine's horizontal tracks are on M4
+(48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um),
+because M2 is mostly taken by the switch and repeater cells. Together they give
+36.5 tracks per um, so 2,100 wires need 57.6 um, and the spine is 57 um tall.
+The margin that the router needs comes from M6 over the lane rows, which the
+lanes leave free (2,046 tracks over each row). Switches and repeaters can only
+sit in the spine or the head.
+
+The spine runs 556 um from the head to the east edge.
+
+Head and macros
+---------------
+
+The SRAM column holds pool bank 0 at the north end, the two leaf banks in the
+middle and pool bank 1 at the south end. The macros are stacked 84 + 42 + 42 +
+84 = 252 um high, which leaves 67 um of the die height for the gaps between and
+around them. They are placed unrotated in MY, so that their pins, all on one
+edge on M4, face east toward the logic, and their M4 supply straps stay
+horizontal. The column is 33.25 um wide.
+
+The top's logic is about 3,400 flops (staging window, send register,
+texture stages, leaf output buffer, APB block) and 15,500 other cells, about
+2,800 um2 in all. The head and spine together offer about 45,000 um2, so the
+top's size is set by the macro column and the spine's wires, not by its cells.
+
+Routing layers
+--------------
+
+The lanes route on M1 to M5 and have their supply pins on M5. The top routes
+signals up to M7 and carries power on M8 and M9, so over the lanes it has only
+M6 and M7. Long spine buses run on M6 (horizontal) and M7 (vertical), the
+texture bus among them.
+
+Clocking
+========
+
+``clk`` enters on the west edge and runs east along the spine as a trunk on a
+non-default rule, with a tap at each of the eight lane columns. Each tap feeds
+the north lane, the south lane and the spine registers of its column. Each
+lane's clock tree is built with the lane. The top's tree balances the lane
+clock pins against the top's registers, using the insertion delay of the lane's
+timing view. Flat timing across both levels is checked by a script of the
+project.
+
+``pclk`` only reaches the APB block in the head and has a small tree.
+
+Synthesis infers clock gates from the enables of wide data registers. The
+texture data stages use the ICG wrapper ``rtu_clock_gate`` directly, and it is
+the only clock gate written in the RTL. All clock gates take ``scan_en`` as
+their test enable. Valid and control flops are never clock-gated. A gated
+register that has a reset has its enable ORed with its domain's synchronous
+reset.
+
+Scan
+====
+
+All flops are scan flops. Chains never
+mix clocks. Each lane has four chains, and the top's chains are per
+clock domain, two for ``clk`` and one for ``pclk``. No chain ends on the first
+stage of a synchronizer. The chains are stitched by location in the layout, so
+the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The top joins
+chain ``k`` of the eight lanes of a row into one chain. The chain map is given
+in the integration notes, section Scan.
+
+With about 8,300 flops a lane chain holds about 2,080 flops, and a joined row
+chain about 16,600. At the 100 MHz shift clock one load takes about 166 us.
+
+.. chain lengths pending first synthesis
+
+Power
+=====
+
+The static IR-drop limit of 3% per rail is split between the levels because
+their drops add. The top takes 2.0% and the lane 1.0%. The top's mesh on M8 and
+M9 covers the whole die and connects down to the lanes' M5 supply pins. The
+analysis takes 6 mW for each ``fakeram7_256x256`` and 2 mW for each
+``fakeram_256x64``, 16 mW for the four macros. The cell activity comes from the
+sustained workload.
+
+.. supply site pitch pending power grid script
+.. power and IR-drop figures pending first routed run
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Budget
+     - Figure
+   * - Cells
+     - lane 25,000 planned (ceiling 50,000), top 19,000 planned (ceiling
+       38,000)
+   * - Threshold voltage
+     - SLVT at most 32% of cells, LVT unrestricted
+
+The top's port budgets are listed with the ports in the interface description.
+The lane's ports are budgeted as time outside the lane, which leaves the top
+its network and wire time. The time left inside is the period less the outside
+time and the 33 ps setup uncertainty, and it includes the clock-to-output or
+setup time of the lane's port register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Lane ports
+     - Period
+     - Outside
+     - Left inside
+   * - spine-facing
+     - 1.111 ns
+     - 778 ps (70%)
+     - 300 ps
+   * - node-fetch
+     - 1.111 ns
+     - 550 ps
+     - 528 ps
+
+The spine-facing budget leaves the top 778 ps for a network and its wires. The
+refill network has to reach the far lanes (07 and 15) from the send register in
+the head within that time, through four switch stages and about 500 um of
+spine. The node-fetch ports of a lane connect straight to the die pins above
+them with no logic. They have 550 ps outside the lane and 500 ps outside the
+block, so the top's wire from the die pin to the lane pin gets the 50 ps
+between them. The lane's port budgets are checked against flat timing.
+
+Verification
+============
+
+The reference model implements the arithmetic and traversal rules above bit for
+bit. It writes the test inputs and expected records into ``tests/cases/``. The
+self-checking testbench drives all ports of ``urmston_rtu``, models the 16
+node-cache banks from a BVH image, and checks each ray's records in order
+against the model. It tests each reset alone, in mid-traffic, with an access in
+the first cycle after the reset ends.
+
+Two rules cannot be seen at the ports and are asserted in the RTL, where a
+failing assertion fails the testbench. These are the refill bound and the
+leaf-buffer bank rule. The design review's table names the run that covers
+each finding.
+
+.. bench and flow results pending first runs
