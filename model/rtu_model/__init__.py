@@ -1,0 +1,1 @@
+# Urmston-RTU reference model

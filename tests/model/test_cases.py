@@ -1,0 +1,65 @@
+# Generated case checks
+
+import os
+import unittest
+
+from model.rtu_model import cases, fp32, traverse, vectors
+
+CASE_FOLDER = os.path.join(os.path.dirname(__file__), os.pardir, "cases")
+
+
+class CaseFiles(unittest.TestCase):
+
+    def test_files_match_a_fresh_generation(self):
+        names = set()
+        for case, files in cases.generate():
+            names.add(case.name)
+            print("\ncase %s: %d rays" % (case.name, len(case.rays)), end="", flush=True)
+            for file_name, text in files.items():
+                path = os.path.join(CASE_FOLDER, case.name, file_name)
+                with self.subTest(case=case.name, file=file_name):
+                    self.assertTrue(os.path.exists(path), "%s is missing" % path)
+                    with open(path) as handle:
+                        self.assertTrue(handle.read() == text,
+                                        "%s is stale, regenerate with %s" % (path, cases.GENERATOR))
+        on_disk = {name for name in os.listdir(CASE_FOLDER)
+                   if os.path.isdir(os.path.join(CASE_FOLDER, name))}
+        self.assertEqual(on_disk, names)
+
+    def test_index_and_parameters_agree(self):
+        folder = os.path.join(CASE_FOLDER, "final")
+        with open(os.path.join(folder, "params.hex")) as handle:
+            root, base, rays, records, beats, tests = [int(line, 16) for line in handle]
+        with open(os.path.join(folder, "index.hex")) as handle:
+            index = [int(line, 16) for line in handle]
+        with open(os.path.join(folder, "expect.hex")) as handle:
+            expect = [int(line, 16) for line in handle]
+        self.assertEqual((len(index), len(expect)), (rays, records))
+        self.assertEqual(sum(line & 0xFFFF for line in index), tests)
+        for ray_id, line in enumerate(index):
+            first = line >> 32
+            count = (line >> 16) & 0xFFFF
+            final = expect[first + count - 1]
+            self.assertEqual((final >> 32) & traverse.LEAF_MASK, traverse.FINAL_LEAF)
+            self.assertEqual(final >> 55, ray_id % traverse.POOL_ENTRIES)
+
+
+class Vectors(unittest.TestCase):
+
+    def test_repeatable_and_well_formed(self):
+        widths = {"plane": [2, 8, 8, 1, 8], "setup": [2, 8, 8, 8, 8, 8],
+                  "tester": [6, 6, 24, 24, 1, 8, 8, 1, 8, 8]}
+        for kind, expected in widths.items():
+            lines = vectors.generate(kind, 200, 3)
+            self.assertEqual(lines, vectors.generate(kind, 200, 3))
+            for line in lines:
+                self.assertEqual([len(part) for part in line.split()], expected, line)
+
+    def test_plane_lines_recompute(self):
+        for line in vectors.generate("plane", 300, 4):
+            q, s, c, round_up, expected = [int(part, 16) for part in line.split()]
+            self.assertEqual(fp32.plane(q, s, c, bool(round_up)), expected)
+
+
+if __name__ == "__main__":
+    unittest.main()
