@@ -366,9 +366,12 @@ Refill
 
 When a ray is written into a slot, the stack is emptied, the overflow and
 sticky flags are cleared and the dropped minimum is set to plus infinity. These
-take effect with the write of beat 0. With the write of beat 3, which holds
-tmin, both the walk tmin and the last exit are loaded from the ray's tmin. The
-slot then fetches the root node at offset ``ROOT``.
+take effect with the write of beat 0, and the slot then asks for the root node
+at offset ``ROOT``. With the write of beat 3, which holds tmin, both the walk
+tmin and the last exit are loaded from the ray's tmin. The root fetch does not
+wait for beat 3, because the root's header reaches node setup no earlier than
+two cycles after beat 2 is written, and the box tester no earlier than after
+beat 3.
 
 Walk
 ----
@@ -556,7 +559,7 @@ The worst case is eight lanes freeing a slot in ``c0`` with nothing being sent.
      - beat 0 sent, input register loaded
      - waiting
    * - c3
-     - beat 1 sent, slot loaded with beat 0 (stack and flags cleared)
+     - beat 1 sent, slot loaded with beat 0 (stack and flags cleared, root requested)
      - waiting
    * - c4
      - beat 2 sent, slot loaded with beat 1
@@ -565,11 +568,11 @@ The worst case is eight lanes freeing a slot in ``c0`` with nothing being sent.
      - beat 3 sent, slot loaded with beat 2, positions free
      - granted, rays loaded into the four positions
    * - c6
-     - slot loaded with beat 3, walk starts
+     - slot loaded with beat 3
      - beat 0 sent
    * - c7
      -
-     - beat 1 sent, slot loaded with beat 0 (stack and flags cleared)
+     - beat 1 sent, slot loaded with beat 0 (stack and flags cleared, root requested)
    * - c8
      -
      - beat 2 sent, slot loaded with beat 1
@@ -578,7 +581,7 @@ The worst case is eight lanes freeing a slot in ``c0`` with nothing being sent.
      - beat 3 sent, slot loaded with beat 2
    * - c10
      -
-     - slot loaded with beat 3, walk starts
+     - slot loaded with beat 3
 
 The worst case ends exactly at ``c10``. No register stage can therefore be
 added to the refill network or to the arbiter loop. Rays already being sent
