@@ -93,7 +93,7 @@ module rtu_refill_arbiter
 `ifndef SYNTHESIS
   // Check that no lane frees more slots than it has
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    arbiter_count_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    arbiter_count_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(slot_free[lane] && count[lane] == COUNT_BITS'(RAY_SLOTS)));
   end
 `endif

@@ -240,7 +240,7 @@ module rtu_refill_path
     end
 
     // Check the bound
-    refill_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    refill_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(watch_now && qualified && age_now > 4'(BOUND_LAST_SEND)));
   end
 `endif

@@ -85,9 +85,9 @@ module rtu_stage_window
   end
 
   // Check the window bookkeeping
-  window_take_staged : assert property (@(posedge clk) disable iff (!rst_n) take_count <= staged_count);
-  window_arrive_empty : assert property (@(posedge clk) disable iff (!rst_n) (arrive & remaining) == '0);
-  window_count_limit : assert property (@(posedge clk) disable iff (!rst_n) staged_count <= 3'(SEND_POSITIONS));
+  window_take_staged : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_count <= staged_count);
+  window_arrive_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (arrive & remaining) == '0);
+  window_count_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) staged_count <= 3'(SEND_POSITIONS));
 `endif
 
 endmodule

@@ -1,0 +1,29 @@
+// Two-flop synchronizer
+
+module rtu_sync #(
+  parameter bit RESET_ENABLE = 1'b0,
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // Sample the foreign signal twice
+  always_ff @(posedge clk) begin
+    if (RESET_ENABLE && !rst_n) begin
+      stage1_q <= RESET_VALUE;
+      stage2_q <= RESET_VALUE;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule
