@@ -28,7 +28,7 @@ done
 # build once
 echo "building the testbench in $build"
 started=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -j "$jobs" --top-module urmston_rtu_tb \
+if ! verilator --binary --timing --assert -Wno-fatal -j "$jobs" --top-module urmston_rtu_tb \
     -Mdir $build/obj -o urmston_rtu_tb $packages $sources tb/*.sv > $build/build.log 2>&1; then
   tail -n 20 $build/build.log
   echo "build failed, see $build/build.log"
