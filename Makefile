@@ -1,0 +1,50 @@
+# Urmston-RTU build
+
+.DEFAULT_GOAL := help
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+include flow/Makefile.inc
+
+.PHONY: help model-test cases unit-test lane-test refill-test bench ci-signoff ci-early ci
+
+help:
+	@echo "make ci           the checks that run on every landing"
+	@echo "make bench        the top-level testbench in Verilator"
+	@echo "make lane-flow    lane: synthesis to placement, checks, views and equivalence"
+	@echo "make top-flow     top: synthesis to placement and checks"
+
+# reference model and its cases
+model-test:
+	$(PYTHON) -m unittest discover -s tests/model -t .
+
+cases:
+	$(PYTHON) -m model.rtu_model.cases --out tests/cases
+
+# unit benches
+unit-test:
+	$(MAKE) -C tests/unit
+
+lane-test:
+	tests/lane/run.sh
+
+refill-test:
+	tests/refill/run.sh
+
+# top-level testbench
+bench:
+	tb/run.sh
+
+# sign-off groups that need only the sources
+ci-signoff:
+	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+# constraints and taps of each level before routing
+ci-early: lane-check top-synth
+	$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_CORES) --early build/rtu_lane/placed.def --out build/signoff/ci-early-lane
+	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --early build/urmston_rtu/synth.v --out build/signoff/ci-early-top
+
+ci: model-test ci-signoff flow-ci ci-early
+	@echo "ci: all steps passed"

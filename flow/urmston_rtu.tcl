@@ -1,0 +1,89 @@
+# Ray traversal unit settings
+
+set design urmston_rtu
+set sdc_func constraints/urmston_rtu.func.sdc
+set sdc_modes {func constraints/urmston_rtu.func.sdc scan_shift constraints/urmston_rtu.scan_shift.sdc}
+set synth_blackboxes {rtu_lane}
+
+# floorplan
+# Two rows of eight lanes around the spine, with the head for the SRAM column at the west end.
+# The die follows from the lane's abstract: head, eight lanes and seven channels across,
+# two lane rows and the spine up, each on the grid of the lane's M5 pins and of the rows.
+set lane_master rtu_lane
+set lane_rows {
+  north {u_lane00 u_lane01 u_lane02 u_lane03 u_lane04 u_lane05 u_lane06 u_lane07}
+  south {u_lane08 u_lane09 u_lane10 u_lane11 u_lane12 u_lane13 u_lane14 u_lane15}
+}
+set lane_orientations {north R0 south MX}
+set lane_columns 8
+set lane_channel 4.0
+set head_width 75.0
+set spine_height 57.0
+set edge_margin 2.16
+set east_margin 4.32
+set core_margin 2.16
+set die_step_x 0.432
+set die_step_y 2.16
+set fixed_die {}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set macro_halo 2.0
+
+# memories
+# North to south: pool bank 0 flush with the core's north edge, leaf banks 0 and 1 about the spine's
+# middle, pool bank 1 flush with the south edge. Banks are told apart by name, and each is mirrored
+# so that its pins face east toward the logic.
+set memory_column {fakeram7_256x256 0 fakeram_256x64 0 fakeram_256x64 1 fakeram7_256x256 1}
+set memory_orientation MY
+set memory_west_gap 2.16
+set memory_middle_gap 4.32
+set macro_orientations {
+  fakeram7_256x256 {R0 MY}
+  fakeram_256x64 {R0 MY}
+  rtu_lane {R0 MX}
+}
+
+# pins
+# West edge from north to south in the order of the head's data flow, with the texture bus, clocks,
+# resets and test pins level with the spine; node fetch pins lie over the lane pins that they feed.
+# West pins are on M6, which passes over the memory column, clear of the M6 straps.
+set pin_layer_west M6
+set pin_layer_east M4
+set pin_zones {
+  west north {ray_in_* apb_*}
+  west spine {clk rst_n pclk presetn tex_in_* scan_en test_mode scan_in* scan_out*}
+  west south {leaf_out_*}
+  east spine {tex_out_*}
+}
+set pin_min_tracks 2
+
+# power grid
+# Rails on M1 and M2 and M5 stripes where the top has cells, M6 straps across the die that also
+# meet the lanes' M5 pins, and M7, M8 and M9 over the die, M8 and M9 as the mesh with the supply
+# pins on M9. M5 stripes cross the memories' M4 straps at a closer pitch.
+set rail_width 0.018
+set stripe_layer M5
+set stripe_width 0.120
+set stripe_spacing 0.072
+set stripe_pitch 10.8
+set stripe_offset 2.7
+set memory_stripe {M5 0.120 0.072 5.4 1.0}
+set straps {
+  M6 0.288 0.096 21.6 5.4
+  M7 0.544 0.192 21.6 10.8
+  M8 1.600 1.000 50.4 12.6
+  M9 1.600 1.000 50.4 12.6
+}
+
+# scan
+set scan_clock_domains {clk {8 9} pclk {10}}
+set scan_edge west
+set scan_async_inputs {rst_n presetn}
+set scan_block_rows {
+  {u_lane00 u_lane01 u_lane02 u_lane03 u_lane04 u_lane05 u_lane06 u_lane07}
+  {u_lane08 u_lane09 u_lane10 u_lane11 u_lane12 u_lane13 u_lane14 u_lane15}
+}
+set block_scan_chains 4
+
+# placement
+set place_density 0.60
