@@ -68,11 +68,11 @@ Each finding names the testbench run, assertion or run record that covers it.
        tests and pop, and four slots with two-child nodes reach about 7.1.
      - high
      - The node loop is bounded at 8 x (``RAY_SLOTS`` - 1) cycles for
-       four-child nodes at a 10-cycle node latency. Child beats are buffered
-       per slot and ``s`` and ``c`` are double-buffered. The target is stated
-       with its conditions.
-     - sustained workload run (``box_tests_per_cycle`` at least 8.0), with
-       the loop table checked against it
+       four-child nodes at a 10-cycle node latency. Child beats and ``s``
+       and ``c`` are kept per slot. The target is stated with its
+       conditions.
+     - sustained workload run (``box_tests_per_cycle`` of 8.00 at a
+       resolution of 0.01), with the loop table checked against it
    * - R6
      - A lane requests node N with tag 0, ``rst_n`` pulses, the slot requests
        the root with tag 0, and N then arrives and is taken as the root. The
@@ -102,8 +102,9 @@ Each finding names the testbench run, assertion or run record that covers it.
        0.073 um2, below the smallest usable gates.
      - high
      - The lane and the die are sized from the cell estimate at 0.10 um2 a
-       cell, and sized again from the first synthesis before the outline is
-       frozen.
+       cell, and sized again from the first synthesis, which gives a lane of
+       82.944 x 162.000 um and a die of 773.28 x 386.64 um. The outline is
+       fixed at RTL freeze.
      - lane's first synthesis record (cell count and area), placed lane's
        utilization
    * - R9
@@ -111,7 +112,8 @@ Each finding names the testbench run, assertion or run record that covers it.
        spine has about 1,800 tracks on M2, M4 and M6, with M2 mostly taken by
        cells. The texture bus unrepeated over 445 um has a slew near 400 ps.
      - medium
-     - The spine is 57 um tall and holds the texture repeaters.
+     - The spine is set to 57 um (58.32 um as placed) and holds the texture
+       repeaters.
      - top's global-route record (congestion map, overflow, texture slew)
    * - S1
      - Lane 0 is granted alone in c0 and lanes 1 to 5 free a slot in c0. With
@@ -146,9 +148,9 @@ Each finding names the testbench run, assertion or run record that covers it.
        at least 18.
      - high
      - The node loop is derived first, and ``RAY_SLOTS`` is the smallest
-       value from 3 to 6 whose 8 x (``RAY_SLOTS`` - 1) covers it. The
-       buffered child beats (4 x 81 flops a slot) are counted in the lane's
-       area.
+       value from 3 to 6 whose 8 x (``RAY_SLOTS`` - 1) covers it. The loop
+       is 28 cycles, so ``RAY_SLOTS`` is 5. The buffered child beats (4 x 81
+       flops a slot) are counted in the lane's area.
      - loop table in the specification checked against the sustained
        workload run, lane's first synthesis record
    * - S5

@@ -2,7 +2,7 @@
 Urmston-RTU integration notes
 =============================
 
-Urmston-RTU is a hard macro of about 631 x 319 um that sits beside its shader
+Urmston-RTU is a hard macro of 773.28 x 386.64 um that sits beside its shader
 core. It takes rays and returns leaf records on its west edge, fetches nodes
 from 16 node-cache banks along its north and south edges, and carries the
 texture unit's return bus from its west edge to its east edge. The ports,
@@ -33,7 +33,9 @@ Clocks and resets
      - low for at least 4 ``pclk`` cycles
 
 All flops in the block have a synchronous reset or none. The reset pins are
-synchronized inside, so a reset takes effect only while its clock runs.
+synchronized inside, so a reset takes effect only while its clock runs. The
+outputs on ``clk`` reach their reset levels within about five clk edges after
+``rst_n`` falls at the pin.
 
 The node-cache banks must be reset by the same ``rst_n`` as the block. A
 response to a request made before a reset must never arrive after it, because
@@ -84,21 +86,24 @@ and the clock gates are held open by ``scan_en``. Hold ``rst_n`` and
      - Contents
    * - ``scan_in[0]`` to ``scan_in[3]``
      - ``clk``
-     - chain ``k`` of lanes 00 to 07, joined in lane order
+     - chain ``k`` of lanes 00 to 07, joined in lane order, then one top
+       flop next to the west edge (23,233 flops)
    * - ``scan_in[4]`` to ``scan_in[7]``
      - ``clk``
-     - chain ``k - 4`` of lanes 08 to 15, joined in lane order
+     - chain ``k - 4`` of lanes 08 to 15, joined in lane order, then one top
+       flop next to the west edge (23,233 flops)
    * - ``scan_in[8]``, ``scan_in[9]``
      - ``clk``
-     - top flops on ``clk``
+     - the other top flops on ``clk``
    * - ``scan_in[10]``
      - ``pclk``
-     - top flops on ``pclk``
+     - the 223 top flops on ``pclk``
 
-Chain ``k`` ends on ``scan_out[k]``. The chains are stitched in the layout, so
-the RTL ties ``scan_out`` to 0. Use the netlist or the hand-off views for scan.
-
-.. chain lengths pending first synthesis
+Chain ``k`` ends on ``scan_out[k]``, and all scan outputs leave from the west
+edge. Each lane chain holds 2,904 flops. No chain ends on the first stage of a
+synchronizer, and ``scan_en`` reaches every scan flop and clock gate through a
+buffer tree. The chains are stitched in the layout, so the RTL ties
+``scan_out`` to 0. Use the netlist or the hand-off views for scan.
 
 Macros
 ======
@@ -166,8 +171,8 @@ The Makefile builds all views from a clean checkout with the installed tools.
 Floorplan interface
 ===================
 
-The outline is a first size of 631 x 319 um, about 2:1. It is derived again
-from the first synthesis and fixed at RTL freeze.
+The outline is 773.28 x 386.64 um (2.0 : 1), as placed from the first
+synthesis. It is not frozen yet and is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +215,14 @@ Known risks
   the texture bus and its flops.
 * The 10-cycle refill bound leaves no cycle for pipelining the refill network
   or the arbiter loop. The refill network must reach the far lanes, about
-  500 um from the head, in the 778 ps that the lane leaves the top.
+  650 um from the head, in the 778 ps that the lane leaves the top.
+* The arbiter grants the lowest-numbered lanes first. While the pool runs
+  short of rays, a high-numbered lane can wait without bound, so the latency
+  of a single ray is not bounded. Throughput is not affected.
 * The SRAM figures rest on typical-only views and are estimates.
-* Five ray slots with their buffered child beats put the lane at about 27,900
-  cells, above the planned 25,000, so the outline may still grow at the first
-  synthesis.
+* The lane came out at 37,693 cells after synthesis, about 1.5 times the
+  planned 25,000, and the block at about 673,000 placed cells against the
+  planned 419,000. The outline is sized from these figures and can still
+  change before RTL freeze.
 * The throughput target equals the testers' peak and holds only under the
   conditions that the specification states with it.

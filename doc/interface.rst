@@ -22,9 +22,15 @@ registered state, so neither depends on the other side of its handshake in the
 same cycle.
 
 The control outputs (``ray_in_ready``, ``leaf_out_valid``, ``tex_out_valid``,
-``nodeNN_req_valid``, ``nodeNN_rsp_ready`` and ``apb_pready``) are 0 while their
-domain is in reset and are known from the first reset on. A data output
-can be unknown while its valid is low.
+``nodeNN_req_valid``, ``nodeNN_rsp_ready`` and ``apb_pready``) are 0 while the
+logic behind them is in reset and are known from the first reset on. That
+logic counts as in reset from the first clock edge at which the synchronized
+reset clears its flops, not from the change at the pin. ``leaf_out_valid``
+and ``tex_out_valid`` come straight from flops cleared by the synchronized clk
+reset, so they drop about five clk edges after ``rst_n`` falls at the pin.
+``apb_pready`` is the synchronized ``presetn`` itself, so it is low exactly
+while the pclk logic is in reset. A data output can be unknown while its
+valid is low.
 
 Top-level ports
 ===============
@@ -413,14 +419,14 @@ Addresses are byte addresses on ``apb_paddr`` and are decoded on all 12 bits.
      -
      -
      - 16
-     - 0
-     - idle (occupancy 0 and no record in the leaf buffer or its output
-       buffer)
+     - 1
+     - idle (occupancy 0 and no record anywhere in the leaf path, from the
+       write queue to the output buffer)
    * -
      -
      -
      - 17
-     - 0
+     - 1
      - configuration pending (``ROOT`` or ``NODE_BASE`` received but not yet
        applied, or no configuration received since the last clk reset)
    * -
@@ -448,9 +454,10 @@ out of reset. An access to any other address reads 0 and returns
 effect. A read of ``ROOT``, ``NODE_BASE`` or ``POOL_WATERMARK`` returns the
 value held in the APB register, which can differ from the copy in use on the
 clk side.
-``STATUS`` returns the last snapshot received from the clk side, and reads 0
-until the first snapshot after ``presetn``. The timing of the crossing is given
-in the specification, section Configuration and status crossing.
+``STATUS`` returns the last snapshot received from the clk side. Its reset
+column gives the reset snapshot, which it reads after ``presetn`` until the
+first real snapshot arrives. The timing of the crossing is given in the
+specification, section Configuration and status crossing.
 
 Formats
 =======
@@ -838,7 +845,8 @@ resource, or states that their order is free.
      - more eligible lanes than free send positions or staged rays
      - The lowest-numbered eligible lanes are granted, and the i-th granted
        lane gets the i-th staged ray in arrival order. The other lanes keep
-       their counts and wait.
+       their counts and wait. While the pool runs short, a high-numbered lane
+       can wait without bound.
    * - slot count of a lane
      - ``slot_free`` pulse and a grant in one cycle
      - Both apply in that cycle, and the pulse counts toward the lane's
@@ -863,8 +871,9 @@ resource, or states that their order is free.
        not read and written in the same cycle.
    * - leaf buffer
      - records arrive while the buffer is nearly full
-     - The top stops taking records and the lanes hold them. No record is
-       lost.
+     - The top takes records only while the write queue has room. When the
+       buffer is full the queue stops draining, the takes stop and the lanes
+       hold their records. No record is lost.
    * - ``ROOT`` and ``NODE_BASE``
      - write while rays are in flight
      - The clk side applies the new value in the first cycle in which it
@@ -883,9 +892,12 @@ resource, or states that their order is free.
        progress keeps the values it started with.
    * - APB registers
      - write racing ``presetn``
-     - The register ends at its reset value whether or not the write
-       completed. If the write was taken into a transfer before the reset,
-       the clk side can receive it and then the reset values.
+     - A write answered with ``apb_pready`` high has been written before the
+       reset, which then returns the register to its reset value. A write
+       whose access phase meets the reset waits while ``apb_pready`` is low
+       and is written when it rises, so no write is answered without being
+       written. If a write was taken into a transfer before the reset, the
+       clk side can receive it and then the reset values.
    * - APB registers
      - write during ``rst_n`` alone
      - The write completes, and the clk side takes it with its first copy
@@ -911,15 +923,18 @@ resource, or states that their order is free.
 Accesses after a reset
 ======================
 
-After ``rst_n`` rises, ``ray_in_ready`` stays low until all lanes have left
-reset and the clk side holds its first copy of the configuration. The
-specification, section Configuration and status crossing, bounds this time. A
-ray offered in the first cycle after the reset waits and is accepted when ready
-rises. APB accesses are not affected by ``rst_n``.
+After ``rst_n`` rises, ``ray_in_ready`` stays low until the clk side has
+applied its first copy of the configuration, one cycle after its first capture
+that follows the reset. The specification, section Configuration and status
+crossing, bounds this time. A ray offered in the first cycle after the reset
+waits and is accepted when ready rises. APB accesses are not affected by
+``rst_n``.
 
-After ``presetn`` rises, ``apb_pready`` stays low for two or three pclk cycles
-while the reset synchronizer releases. An access started in the first cycle
+After ``presetn`` rises, ``apb_pready`` rises at the second or third pclk edge,
+when the synchronized reset releases. An access started in the first cycle
 after the reset completes when ``apb_pready`` rises. The registers read their
-reset values and ``STATUS`` reads 0 until the first snapshot arrives. The ray,
-leaf, node and texture ports keep working through ``presetn``, and the clk side
-takes the reset values of the configuration as the specification describes.
+reset values. ``STATUS`` reads the reset snapshot (idle and configuration
+pending set, occupancy 0) for about 3 to 4 pclk cycles after ``apb_pready``
+rises, until the first real snapshot arrives. The ray, leaf, node and texture
+ports keep working through ``presetn``, and the clk side takes the reset values
+of the configuration as the specification describes.

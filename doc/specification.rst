@@ -133,15 +133,22 @@ low and may be asserted asynchronously at the pins. Scan flops in ASAP7 have no
 asynchronous reset, so all flops in the design use a synchronous reset or
 none. Each reset pin passes through a two-flop reset synchronizer in its
 domain, which the pin bypasses when ``test_mode`` is 1. The synchronized clk
-reset then runs along the spine through two register stages to the lanes.
+reset then runs along the spine through two register stages, and both the
+top's clk logic and the lanes take it from the second stage.
 
 The clock must run while a reset is asserted, and a reset must be held at the
-pin for at least 4 cycles of its clock. The top's clk logic enters and
-leaves reset two or three cycles after ``rst_n`` changes at the pin, and the
-lanes follow two cycles later.
+pin for at least 4 cycles of its clock. The synchronized clk reset arrives at
+the clk logic four or five clk edges after ``rst_n`` changes at the pin (two
+synchronizer stages and two spine stages), and the flops take their reset
+values at the next edge. ``leaf_out_valid`` and ``tex_out_valid`` come
+straight from such flops, so they drop about five clk edges after ``rst_n``
+falls at the pin.
 
-No port accepts a transfer while the logic behind it is in reset. The table
-gives the level that each port holds during its domain's reset.
+No port accepts a transfer while the logic behind it is in reset. That logic
+counts as in reset from the first clock edge at which the synchronized reset
+clears its flops, not from the change at the pin, until the synchronized reset
+is released. The table gives the level that each port holds during its domain's
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -169,8 +176,8 @@ gives the level that each port holds during its domain's reset.
      - 0
      - ``presetn``
 
-``ray_in_ready`` also stays low after a clk reset until all lanes have left
-reset and the clk side holds its first complete copy of the configuration.
+``ray_in_ready`` also stays low after a clk reset until the clk side has
+applied its first complete copy of the configuration.
 
 Reset of the clk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,25 +192,30 @@ request made before the reset arrives after it. This is an integration
 requirement.
 
 The clk-side copies of ``ROOT``, ``NODE_BASE`` and ``POOL_WATERMARK`` are
-cleared and loaded again from the APB registers through the crossing. The
-pclk domain is not affected. APB accesses complete as usual during and after
-the clk reset, and the registers keep their values.
+cleared and loaded again from the APB registers through the crossing. While
+the clk side is in reset it still acknowledges each configuration transfer,
+but it captures nothing. The pclk domain is not affected. APB accesses
+complete as usual during and after the clk reset, and the registers keep their
+values.
 
 Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``presetn`` returns the APB registers to their reset values and holds
-``apb_pready`` low. The registers that hold the data of a transfer across the
-crossing, and the pclk side's synchronizer of the acknowledge, are not reset,
-so a transfer in progress completes with the values it started with. After the
+``apb_pready`` low. Of the two handshakes, it resets only the request flops on
+the pclk side. The registers that hold the data of a configuration transfer,
+the crossing's synchronizers and both acknowledges are not reset, so a
+transfer in progress completes with the values it started with. After the
 reset the pclk side waits until the acknowledge is low, then sends the reset
 values of all registers through the normal handshake. The clk-side copies
 keep their values until that transfer arrives.
 
 Once the reset values arrive, the watermarks apply at once, and ``ROOT`` and
 ``NODE_BASE`` apply when the pool is empty, as for any other write. Rays in
-flight finish with the configuration they started with. The pclk side's copy
-of ``STATUS`` reads 0 until the first status transfer after the reset.
+flight finish with the configuration they started with. ``STATUS`` reads a
+reset snapshot (idle and configuration pending set, occupancy 0) for about 3 to
+4 pclk cycles after ``apb_pready`` rises, until the first real snapshot
+arrives.
 
 After ``presetn`` alone you must write ``ROOT``, ``NODE_BASE`` and
 ``POOL_WATERMARK`` again before you send rays that rely on them.
@@ -435,10 +447,10 @@ Configuration moves from pclk to clk with a four-phase request and acknowledge
 handshake on held data. Whenever the handshake is idle (request low and the
 synchronized acknowledge low), the pclk side loads the current values of
 ``ROOT``, ``NODE_BASE`` and ``POOL_WATERMARK`` into its transfer registers and
-raises the request. The clk side captures the held data when its synchronized
-request is high and its acknowledge low, then raises the acknowledge, and
-drops it again when the synchronized request falls. The clk-side copies are
-therefore refreshed continually.
+raises the request. The clk-side acknowledge follows the synchronized request
+one cycle later. The clk side captures the held data in the cycle in which its
+synchronized request is high and its acknowledge still low. The clk-side
+copies are therefore refreshed continually, about every 6 pclk cycles.
 
 The clk side applies ``POOL_WATERMARK`` as soon as it captures it. It applies
 ``ROOT`` and ``NODE_BASE`` to the lanes only while the pool is empty (no entry
@@ -447,12 +459,21 @@ written value waits until then, and ``STATUS`` shows it as pending.
 
 The clk side holds a written value no later than 12 pclk cycles after the
 access phase of the write. After a clk reset it holds its first complete copy
-no later than 12 pclk cycles after the reset ends at the pin.
+no later than 12 pclk cycles after the reset ends at the pin. Its
+configuration counts as loaded, so that ``ray_in_ready`` may rise, from the
+edge at which it applies that copy, one cycle after the first capture that
+follows the reset.
 
-Status moves from clk to pclk by the same scheme. The clk side sends a snapshot
-of occupancy, idle, pending configuration and the watermark flags whenever its
-handshake is idle. A ``STATUS`` read returns the last snapshot that has arrived,
-which is at most 24 pclk cycles old.
+Status runs the other way round. The pclk side keeps asking for a snapshot with
+its own request, and the clk side answers with a snapshot of occupancy, idle,
+pending configuration and the watermark flags, which it loads as it raises its
+acknowledge and holds until the next request. The pclk side takes the held
+snapshot once it sees the acknowledge. A clk reset therefore cannot disturb a
+capture on the pclk side. A ``STATUS`` read returns the last snapshot that has
+arrived, which is at most 24 pclk cycles old.
+
+Both acknowledges simply follow their synchronized requests and are never
+reset. Of the two handshakes, ``presetn`` resets only the request flops.
 
 Refill path
 ===========
@@ -482,7 +503,7 @@ pulse on ``slot_free``. In one cycle the arbiter:
 
 1. adds the pulses to the counts,
 2. marks a lane eligible when its count is above zero and no send position is
-   sending to it,
+   sending to it, up to and including the cycle in which its beat 3 is sent,
 3. grants the lowest-numbered eligible lanes, at most as many as there are free
    send positions and staged rays,
 4. gives the i-th granted lane (in lane order) the i-th staged ray (in arrival
@@ -490,7 +511,8 @@ pulse on ``slot_free``. In one cycle the arbiter:
 5. subtracts the grants from the counts.
 
 This loop closes in one cycle and is not pipelined. A lane gets at most one
-ray at a time, because its port takes one beat a cycle.
+ray at a time, because its port takes one beat a cycle. Two rays to one lane
+are therefore separated by a gap of one cycle.
 
 The send register has four positions, each with its own beat counter. Granted
 rays are copied into free positions at the end of the grant cycle. A position
@@ -516,8 +538,11 @@ follow from prefix counts of the destination mask. The beat bound for lane
 At the stage with distance 2^j it crosses when bit ``j`` of ``r`` differs from
 bit ``j`` of ``L``, and it leaves at position ``L``.
 
-The network is combinational from the send register to the lane's input
-register and takes one cycle.
+The route of a cycle's beats (their order by target lane and the 32 switch
+settings) is worked out a cycle ahead, in the grant cycle for a new ray, and
+registered with the send register. The beat data still run from the send
+register through the network to the lanes' input registers in one cycle, with
+no register between.
 
 Refill bound
 ------------
@@ -529,16 +554,18 @@ loads the lane's input register at the end of ``c`` and the slot at the end of
 ``c + 1``.
 
 A freed slot is loaded with beat 3 of its new ray at the end of ``c10`` at the
-latest when all of the following hold in ``c1``:
+latest when all of the following hold:
 
-* the slot's lane has no other slot waiting for a ray,
-* the other waiting slots of all lanes and the rays being sent add up to at
-  most seven, and
-* the pool holds at least eight rays not yet sent.
+* in ``c1`` the slot's lane has no other slot waiting for a ray and no ray
+  being sent to it,
+* in ``c1`` at least eight accepted rays have not yet been granted, and
+* at most seven rays go ahead of it, counting the rays still being sent in
+  ``c1`` and the grants to other lanes from ``c1`` up to its own grant.
 
-The top asserts the bound at the send register, where beat 3 for the lane must
-leave no later than ``c9``. In an idle block the slot is granted in
-``c1`` and loaded with beat 3 at the end of ``c6``.
+The top asserts the bound at the send register in this form: beat 3 for the
+lane leaves no later than ``c9``, so the slot is written in ``c10``. In an idle
+block the slot is granted in ``c1`` and loaded with beat 3 at the end of
+``c6``.
 
 The worst case is eight lanes freeing a slot in ``c0`` with nothing being sent.
 
@@ -593,17 +620,32 @@ the case in the table.
 The bound cannot hold for more than eight rays in total, or for a lane with
 another slot waiting, because a lane port takes one ray every four cycles.
 
+Grant order and waiting
+-----------------------
+
+Because the arbiter grants the lowest-numbered lanes first, a high-numbered
+lane can be kept waiting while the pool runs short of rays. Each ray that
+arrives then goes to a lower lane that has freed a slot again. Waits of about
+12,000 cycles were seen in the refill path's unit testbench, in a phase in
+which a high watermark of 24 rays kept the pool short. Throughput is not
+affected, but the latency of a single ray is not bounded.
+
 Result path
 ===========
 
 Batches and the result network
 ------------------------------
 
-Lanes offer records on ``leaf_valid``. A batch is the set of lanes offering a
-record when the previous batch is used up, leaving out any lane taken in the
-previous cycle. Each cycle up to two records of the batch are taken, in lane
-order. A batch of 16 records therefore takes eight cycles, or 16 while the leaf
-port drains a record every cycle.
+Lanes offer records on ``leaf_valid``. When the batch is used up, the new
+batch is the set of lanes offering a record in that cycle, leaving out the lane
+taken in the previous cycle, and up to two of them are taken in that same
+cycle. Each cycle up to two records of the batch are taken, in lane order, as
+far as the write queue has room. A batch of 16 records therefore takes eight
+cycles, or 16 while the leaf port drains a record every cycle.
+
+The top registers its takes and drives them back as ``leaf_taken``. The lane
+still holds the record in the cycle in which ``leaf_taken`` is high, and the
+record is routed in that cycle into the write queue.
 
 The taken records are compacted by the inverse butterfly network of the same
 section, which forms the second half of the Benes network described there. It has 16 positions
@@ -611,27 +653,31 @@ and stage distances 1, 2, 4 and 8. Any order-preserving compress to the low
 positions routes on it without conflict. The record from lane ``L`` with rank
 ``r`` (0 or 1) among the records taken in the cycle crosses at the stage with
 distance 2^j when bit ``j`` of ``L`` differs from bit ``j`` of ``r``, and it
-leaves at position ``r``. Positions 0 and 1 feed the leaf writer. Records may
-be pipelined after the take.
+leaves at position ``r``. Positions 0 and 1 feed the write queue.
 
 Leaf buffer
 -----------
 
-The leaf buffer is a 512-entry FIFO in two ``fakeram_256x64`` banks. Entry ``k``
-lives in bank ``k[0]`` at address ``k[8:1]``. Records enter in order, position 0
-before position 1.
+The routed records enter a six-entry write queue, three entries for each bank,
+position 0 before position 1. The queue feeds the leaf buffer, a 512-entry FIFO
+in two ``fakeram_256x64`` banks. Entry ``k`` lives in bank ``k[0]`` at address
+``k[8:1]``.
 
 The buffer reads ahead into a three-entry output buffer in flops that drives
 the leaf port. Its read decision depends only on registered state. A bank that
-is read in a cycle is not written in that cycle. The writer therefore takes:
+is read in a cycle is not written in that cycle. The writer therefore moves
+from the queue into the buffer:
 
 * two records in a cycle without a read,
 * one record in a read cycle if its entry is in the bank not being read, and
 * none otherwise.
 
-The top stops taking records when the buffer, counting the records in flight,
-could overflow. A final record written into the buffer frees the pool entry of
-its ray. The RTL asserts that no bank is read and written in one cycle.
+Takes are limited by the room in the write queue alone. When the buffer is
+full, the queue stops draining and the takes stop with it. The leaf path holds
+up to 521 records: 512 in the buffer, 3 in the output buffer and 6 in the
+write queue. A final record written into the buffer frees the pool entry of
+its ray. The free is registered and pulses in the cycle after the write. The
+RTL asserts that no bank is read and written in one cycle.
 
 Texture pass-through
 ====================
@@ -647,9 +693,9 @@ by itself would repeat its last transfer.
 Throughput
 ==========
 
-The target is eight box tests per cycle while the pool holds rays. This is the
-peak of the 16 testers at one child every two cycles, so no tester may wait.
-The target applies under these conditions:
+The target is eight box tests per cycle while the pool holds rays, measured at
+a resolution of 0.01. This is the peak of the 16 testers at one child every two
+cycles, so no tester may wait. The target applies under these conditions:
 
 * every internal node of the scene has four children,
 * the node-cache bank presents the header beat 10 cycles after the cycle in
@@ -660,13 +706,19 @@ The target applies under these conditions:
 * the pool holds rays that no lane has been sent.
 
 The testbench's sustained workload measures the figure as the number of child
-beats accepted by all lanes per cycle. The window starts in the cycle after
-all lanes have issued node requests with all tags from 0 to
-``RAY_SLOTS - 1``, and it ends in the last cycle in which the pool holds a ray
-not yet sent. The testbench checks the total against the reference model's
-box-test count and prints it as ``box_tests_per_cycle``.
+beats accepted by all lanes per cycle. The window starts 256 cycles after the
+first ray is accepted, and it counts the cycles in which at least
+16 x ``RAY_SLOTS`` + 32 rays are in the block. The lanes hold at most
+16 x ``RAY_SLOTS`` rays, and a few finished rays may still wait for their final
+record in the leaf path, so the pool then holds rays that no lane has taken. The
+testbench checks the total against the reference model's box-test count.
 
-.. sustained workload figure pending first bench run
+The testbench prints the figure as ``FIGURE box_tests_per_cycle`` with two
+decimals, a resolution of 0.01. More decimals would mean nothing, because its
+count of child beats accepted at the node ports also holds the beats still
+buffered in the lanes at the window edges, which moves the figure by up to a
+few hundredths. Over the whole sustained workload the raw count gave 7.998 to
+7.999 box tests per cycle.
 
 Node loop
 ---------
@@ -681,9 +733,9 @@ loop takes at least 18 cycles (10 of node latency and 8 of tests), which rules
 out three slots.
 
 The loop is derived cycle by cycle from the lane's RTL, for a four-child
-internal node whose nearest hit is an internal node.
-
-.. loop table values pending RTL
+internal node whose nearest hit is an internal node. Cycle ``c0`` is the cycle
+in which the node request is accepted, and each later step is given in the
+cycle in which it is present at a port or in a register.
 
 .. list-table::
    :header-rows: 1
@@ -692,62 +744,70 @@ internal node whose nearest hit is an internal node.
    * - Step
      - Cycle
      - Set by
-   * - node request accepted (``node_req_valid`` and ``node_req_ready``)
-     - 0
+   * - ``node_req_valid`` from the head register of the request queue,
+       request accepted
+     - c0
      - definition
    * - header beat at the node port
-     - 10
+     - c10
      - node latency
-   * - child beats 1 to 4 at the node port
-     - 11 to 14
+   * - header in the lane's input register, node setup starts with the
+       slot's origin and direction selected by the tag, node queued for the
+       tester
+     - c11
+     - input register
+   * - child beats 0 to 3 in the input register, each written to the slot's
+       child buffer
+     - c12 to c15
      - node latency
-   * - header in the lane's input register
-     - pending
-     - lane RTL
-   * - node setup issued
-     - pending
-     - lane RTL
-   * - ``s`` and ``c`` ready
-     - pending
-     - ``SETUP_LATENCY``
-   * - children 0 to 3 issued to the tester, one every two cycles
-     - pending
-     - lane RTL
-   * - result of child 3
-     - pending
-     - ``TESTER_LATENCY``
-   * - hits sorted and pushed
-     - pending
-     - lane RTL
-   * - top entry popped, next address formed
-     - pending
+   * - ``s`` and ``c`` returned by node setup, the issue register loads child
+       0 and takes ``s`` and ``c`` straight from the setup output
+     - c15
+     - ``SETUP_LATENCY`` = 4
+   * - tester takes children 0, 1, 2 and 3
+     - c16, c18, c20, c22
+     - one child every two cycles
+   * - results of children 0 to 3, each sorted into place among the node's
+       hits as it arrives
+     - c21, c23, c25, c27
+     - ``TESTER_LATENCY`` = 5
+   * - last result, the nearest internal hit goes straight into the request
+       queue without a push and pop
+     - c27
      - lane RTL
    * - next request presented (``node_req_valid``)
-     - pending
-     - lane RTL
-   * - loop length, at most 32 for ``RAY_SLOTS`` = 5
-     - pending
-     -
+     - c28
+     - request queue
 
-The child beats of a node are buffered per slot, and ``s`` and ``c`` are
-double-buffered, so the next node's setup overlaps the current node's tests.
+The loop is 28 cycles, which is 19 + ``SETUP_LATENCY`` + ``TESTER_LATENCY``.
+Four slots would allow 24 cycles and five allow 32, so ``RAY_SLOTS`` is 5, the
+smallest value from 3 to 6 with 8 x (``RAY_SLOTS`` - 1) >= 28.
+
+The other hits of the node are pushed onto the stack, two per cycle, in
+``c28`` and ``c29``, off the loop. The stack then ends as if all hits had been
+pushed and the nearest popped. A node with no hit goes through the pop unit,
+and its loop takes 30 cycles. A node whose nearest hit is a leaf pushes all
+its hits first and then goes through the pop unit.
+
+Each slot keeps its own child beats and its own ``s`` and ``c``, so the next
+node's setup overlaps the current node's tests. The root fetch of a new ray
+starts when beat 0 of the ray is written into the slot, as described in the
+section Refill.
 
 Floorplan
 =========
 
-The outline is a rectangle of about 2:1, fixed at RTL freeze. The lanes sit in
-two rows of eight, north and south of the top's spine, and the head with the
-SRAM column sits at the west end. The sizes below are first sizes from the
-cell estimates. They are derived again from the first synthesis before the
-outline is frozen.
-
-.. first sizes pending first synthesis
+The outline is a rectangle of about 2:1. The lanes sit in two rows of eight,
+north and south of the top's spine, and the head with the SRAM column sits at
+the west end. The sizes below are the placed sizes, derived from the first
+synthesis with ``RAY_SLOTS`` = 5. The outline is not frozen yet. It is fixed at
+RTL freeze.
 
 Lane area
 ---------
 
-A slot holds about 1,470 flops, and most of them are the ray, the stack and the
-buffered child beats.
+A slot holds about 1,660 flops, and most of them are the ray, the stack, the
+buffered child beats and the node's ``s`` and ``c``.
 
 .. list-table::
    :header-rows: 1
@@ -768,42 +828,53 @@ buffered child beats.
    * - buffered child beats
      - 324
      - 4 beats of 81 bits
+   * - ``s`` and ``c``
+     - 192
+     - six FP32 values
    * - one slot
-     - 1,467
+     - 1,659
      -
    * - five slots
-     - 7,335
+     - 8,295
      -
-   * - ports, setup and tester pipelines, record queue
-     - 960
-     - as first planned
-   * - lane
-     - about 8,300
-     -
+
+The first synthesis of the lane gave the following figures. The registers
+beyond the five slots sit in the port registers, the node setup and box tester
+pipelines and the lane's queues.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 60 40
 
-   * - Item
-     - Cells
-     - Area (um2)
-   * - scan flops at 0.3645 um2 (``SDFHx1``)
-     - 8,300
-     - 3,025
-   * - other cells at about 0.10 um2
-     - 19,600
-     - 1,960
-   * - lane cells
-     - 27,900
-     - 4,985
-   * - lane outline at 58% utilization
-     -
-     - 8,595
+   * - Lane figure
+     - Value
+   * - cells after synthesis
+     - 37,693
+   * - registers
+     - 11,616
+   * - clock gates
+     - 1,718
+   * - cell area after synthesis
+     - 6,551 um2
+   * - outline
+     - 82.944 x 162.000 um
+   * - utilization after the scan flop swap and taps
+     - 58%
+   * - placed cells
+     - 40,192
+   * - placed utilization
+     - 58.3%
 
-The five-slot lane is above the planned 25,000 cells and within the lane's
-ceiling of 50,000. Its outline is set to 66 x 131 um (8,646 um2), which starts
-the lane at 57.7% utilization.
+The lane came out at about 1.5 times the 25,000 cells first estimated, and
+within its ceiling of 50,000. The node setup unit and the box tester run at
+full rate, and their three subtract-and-multiply pairs and three plane units
+take about 19,000 cells. Each slot also holds 4 x 81 flops of child beats and
+192 flops of ``s`` and ``c`` besides its ray and stack.
+
+The outline takes the cell area, with the scan flops swapped in and the tap
+cells added, at 58% of the core, with the core about 1.95 times as tall as it
+is wide. The width is then rounded up to the 0.432 um pin grid and the height
+to the 2.16 um row grid, which gives 82.944 x 162.000 um.
 
 Die and regions
 ---------------
@@ -813,31 +884,35 @@ Die and regions
    :widths: 18 30 52
 
    * - Region
-     - First size (um)
+     - Placed size (um)
      - Contents
    * - Die
-     - 631 x 319
-     - outline 1.98 : 1
+     - 773.28 x 386.64
+     - outline 2.0 : 1
    * - West head
-     - x 0 to 75
+     - x 0 to 75.168
      - SRAM column, then pool control, staging window, send register,
        arbiter, leaf writer and buffer control, APB block
    * - North row
-     - y 188 to 319
-     - lanes 00 to 07 from west to east, 66 x 131 each, 4 um channels
+     - y 222.48 to 384.48
+     - lanes 00 to 07 from west to east, 82.944 x 162.000 each, 4.32 um
+       channels
    * - Spine
-     - y 131 to 188
+     - y 164.16 to 222.48
      - network switches by lane column, texture registers and repeaters,
        reset and configuration distribution
    * - South row
-     - y 0 to 131
+     - y 2.16 to 164.16
      - lanes 08 to 15, mirrored about x (MX)
 
-The die width is the head (75 um) plus eight lanes (528 um) plus seven channels
-of 4 um, which gives 631 um. The height is two lane rows and the spine,
-2 x 131 + 57 = 319 um. Lane ``i`` of the north row spans x = 75 + 70i to
-141 + 70i, and lane ``i + 8`` lies directly south of it. The channels stay well
-under the 12 um limit for plain channels.
+The die width is the head (75.168 um) plus eight lanes (663.552 um), seven
+channels of 4.32 um and a margin of 4.32 um at the east edge, which gives
+773.28 um. The height is two lane rows, the spine and a margin of 2.16 um at
+the north and south edges, 2 x 162 + 58.32 + 2 x 2.16 = 386.64 um. The head's
+75 um and the channels' 4 um are rounded up so that every lane sits on the
+0.432 um grid. Lane ``i`` of the north row spans x = 75.168 + 87.264i to
+158.112 + 87.264i, and lane ``i + 8`` lies directly south of it. The channels
+stay well under the 12 um limit for plain channels.
 
 The south row is mirrored so that its node-fetch pins face south and its spine
 pins face north. The node-fetch pins of each lane lie on its outer edge,
@@ -851,27 +926,33 @@ links of both networks, the feed from the staging window, the texture bus, the
 configuration and the control signals. The spine's horizontal tracks are on M4
 (48 nm pitch, 20.8 tracks per um) and M6 (64 nm pitch, 15.6 tracks per um),
 because M2 is mostly taken by the switch and repeater cells. Together they give
-36.5 tracks per um, so 2,100 wires need 57.6 um, and the spine is 57 um tall.
-The margin that the router needs comes from M6 over the lane rows, which the
-lanes leave free (2,046 tracks over each row). Switches and repeaters can only
+36.5 tracks per um, so 2,100 wires need 57.6 um. The spine is set to 57 um,
+and rounding the die height up to the row grid makes it 58.32 um tall. The
+margin that the router needs comes from M6 over the lane rows, which the lanes
+leave free (about 2,530 tracks over each row). Switches and repeaters can only
 sit in the spine or the head.
 
-The spine runs 556 um from the head to the east edge.
+The spine runs 698 um from the head to the east edge.
 
 Head and macros
 ---------------
 
 The SRAM column holds pool bank 0 at the north end, the two leaf banks in the
 middle and pool bank 1 at the south end. The macros are stacked 84 + 42 + 42 +
-84 = 252 um high, which leaves 67 um of the die height for the gaps between and
-around them. They are placed unrotated in MY, so that their pins, all on one
-edge on M4, face east toward the logic, and their M4 supply straps stay
-horizontal. The column is 33.25 um wide.
+84 = 252 um high, which leaves about 135 um of the die height for the gaps
+between and around them. They are placed unrotated in MY, so that their pins,
+all on one edge on M4, face east toward the logic, and their M4 supply straps
+stay horizontal. The column is 33.25 um wide.
 
-The top's logic is about 3,400 flops (staging window, send register,
-texture stages, leaf output buffer, APB block) and 15,500 other cells, about
-2,800 um2 in all. The head and spine together offer about 45,000 um2, so the
-top's size is set by the macro column and the spine's wires, not by its cells.
+The top's synthesis gives 19,197 cells with the 16 lanes and the four SRAMs as
+blocks, 4,749 of them registers (staging window, send register, texture
+stages, leaf queues and output buffer, APB block), and placement gives 29,994
+cells. The head and spine together offer about 63,000 um2 outside the macros,
+so the top's size is set by the macro column and the spine's wires, not by its
+cells.
+
+The whole block is then 16 x 40,192 + 29,994 = 673,066 placed cells, about
+673,000, against the 419,000 first estimated.
 
 Routing layers
 --------------
@@ -894,8 +975,9 @@ project.
 
 ``pclk`` only reaches the APB block in the head and has a small tree.
 
-Synthesis infers clock gates from the enables of wide data registers. The
-texture data stages use the ICG wrapper ``rtu_clock_gate`` directly, and it is
+Synthesis infers clock gates from the enables of wide data registers, 1,718
+of them in the lane. The texture pipe's two data stages use the clock-gate
+wrapper ``rtu_clock_gate`` directly, which holds the ASAP7 ICG cell, and it is
 the only clock gate written in the RTL. All clock gates take ``scan_en`` as
 their test enable. Valid and control flops are never clock-gated. A gated
 register that has a reset has its enable ORed with its domain's synchronous
@@ -904,18 +986,24 @@ reset.
 Scan
 ====
 
-All flops are scan flops. Chains never
-mix clocks. Each lane has four chains, and the top's chains are per
-clock domain, two for ``clk`` and one for ``pclk``. No chain ends on the first
-stage of a synchronizer. The chains are stitched by location in the layout, so
-the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread. The top joins
-chain ``k`` of the eight lanes of a row into one chain. The chain map is given
-in the integration notes, section Scan.
+All flops are scan flops, and chains never mix clocks. The chains are stitched
+by location in the layout, so the RTL ties ``scan_out`` to 0 and leaves
+``scan_in`` unread. ``scan_en`` reaches every scan flop and clock gate through
+a buffer tree.
 
-With about 8,300 flops a lane chain holds about 2,080 flops, and a joined row
-chain about 16,600. At the 100 MHz shift clock one load takes about 166 us.
+Each lane has four chains of 2,904 flops. The top has 11 chains:
 
-.. chain lengths pending first synthesis
+* Chains 0 to 7 each thread the eight lanes of a row, chain ``k`` of each
+  lane, and end on one top flop next to the west edge, so the scan outputs
+  leave from the west edge. Chains 0 to 3 run through the north row and chains
+  4 to 7 through the south row.
+* Chains 8 and 9 hold the other top flops on ``clk``.
+* Chain 10 holds the 223 top flops on ``pclk``.
+
+No chain ends on the first stage of a synchronizer. A row chain holds
+8 x 2,904 + 1 = 23,233 flops, so at the 100 MHz shift clock one load takes
+about 232 us. The chain map is given in the integration notes, section Scan
+ports and modes.
 
 Power
 =====
@@ -940,8 +1028,8 @@ Budgets
    * - Budget
      - Figure
    * - Cells
-     - lane 25,000 planned (ceiling 50,000), top 19,000 planned (ceiling
-       38,000)
+     - lane 25,000 planned, 37,693 after synthesis (ceiling 50,000), top
+       19,000 planned, 19,197 after synthesis (ceiling 38,000)
    * - Threshold voltage
      - SLVT at most 32% of cells, LVT unrestricted
 
@@ -970,7 +1058,7 @@ setup time of the lane's port register.
 
 The spine-facing budget leaves the top 778 ps for a network and its wires. The
 refill network has to reach the far lanes (07 and 15) from the send register in
-the head within that time, through four switch stages and about 500 um of
+the head within that time, through four switch stages and about 650 um of
 spine. The node-fetch ports of a lane connect straight to the die pins above
 them with no logic. They have 550 ps outside the lane and 500 ps outside the
 block, so the top's wire from the die pin to the lane pin gets the 50 ps

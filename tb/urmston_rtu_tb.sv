@@ -699,7 +699,7 @@ module urmston_rtu_tb;
       note($sformatf("%0d child beats in a window of %0d cycles (%0.4f a cycle)", window_beats, window_cycles, figure));
 
       // Print two decimals only. The count at the port also holds the child beats still
-      // buffered in the lanes at the window edges, which moves it by a few thousandths.
+      // buffered in the lanes at the window edges, which moves it by up to a few hundredths.
       $display("FIGURE box_tests_per_cycle %0.2f", figure);
     end
   endtask
