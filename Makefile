@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
 include flow/Makefile.inc
+include checks.mk
 
 .PHONY: help model-test cases unit-test lane-test refill-test bench ci-signoff ci-early ci
 
@@ -15,6 +16,8 @@ help:
 	@echo "make bench        the top-level testbench in Verilator"
 	@echo "make lane-flow    lane: synthesis to placement, checks, views and equivalence"
 	@echo "make top-flow     top: synthesis to placement and checks"
+	@echo "make checks       own checks: scan shift, four-state reset, Vt share, clocks, flat timing"
+	@echo "make checks-bad   each own check on a bad input, which it must fail"
 
 # reference model and its cases
 model-test:
