@@ -11,8 +11,6 @@ and the specification holds the fixes.
 
 Each finding names the testbench run, assertion or run record that covers it.
 
-.. coverage results pending first bench and flow runs
-
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -43,7 +41,10 @@ Each finding names the testbench run, assertion or run record that covers it.
        they are sent. Eight waiting lanes then end in c10, and the network
        and the arbiter loop stay at one cycle each. The bound is stated with
        its conditions.
-     - refill-bound assertion, eight-lane refill run
+     - refill-bound assertion in every testbench run, burst run (rays that
+       end after the root node, so that many lanes free slots together),
+       refill unit bench (``tests/refill``) with eight lanes freeing in one
+       cycle
    * - R3
      - The output reads entry 8 (bank 0) while the writer's next entry is 10
        (bank 0). The single-port bank gets two accesses and one is lost, and
@@ -52,7 +53,9 @@ Each finding names the testbench run, assertion or run record that covers it.
      - In a read cycle the writer takes a record only if its entry is in the
        other bank. A three-entry output buffer keeps the read decision on
        registered state.
-     - bank assertion, leaf drain run, leaf stall run
+     - bank assertions in every run, drain run (leaf port ready in every
+       cycle under heavy leaf traffic), random run (random stalls of
+       ``leaf_out_ready``)
    * - R4
      - A ray that starts inside the box of leaf ``0x7FFFFF`` at tmin +0.0
        gets a record equal to a final record. The triangle units end the ray
@@ -60,8 +63,8 @@ Each finding names the testbench run, assertion or run record that covers it.
      - high
      - Leaf reference ``0x7FFFFF`` is reserved and the model rejects a scene
        that uses it. The lane marks final records on ``leaf_final``.
-     - reserved-leaf run (leaf ``0x7FFFFE`` entered at +0.0), and the check
-       in all runs that each ray gets a single final record, last
+     - final run (leaf ``0x7FFFFE`` entered at +0.0), and the check in all
+       runs that each ray gets a single final record, last
    * - R5
      - The target of 8.0 equals the peak of 16 testers at one child every
        two cycles. A node loop takes at least 12 cycles of fetch plus setup,
@@ -71,8 +74,8 @@ Each finding names the testbench run, assertion or run record that covers it.
        four-child nodes at a 10-cycle node latency. Child beats and ``s``
        and ``c`` are kept per slot. The target is stated with its
        conditions.
-     - sustained workload run (``box_tests_per_cycle`` of 8.00 at a
-       resolution of 0.01), with the loop table checked against it
+     - workload run (``box_tests_per_cycle`` of 8.00 at a resolution of
+       0.01; the run fails below 7.99), run record 003
    * - R6
      - A lane requests node N with tag 0, ``rst_n`` pulses, the slot requests
        the root with tag 0, and N then arrives and is taken as the root. The
@@ -81,9 +84,9 @@ Each finding names the testbench run, assertion or run record that covers it.
      - The node-cache banks share ``rst_n``, and the testbench's node-cache
        model drops its responses in flight at reset. The clk side loads all
        configuration copies again before ``ray_in_ready`` rises.
-     - ``rst_n``-alone run in mid-traffic with requests outstanding, a ray
-       and an APB access in the first cycle after the reset, and a check that
-       the watermark still holds
+     - rst_clk run: ``rst_n`` alone in mid-traffic with requests
+       outstanding, a ray and an APB access in the first cycle after the
+       reset, and a check that the watermark still holds
    * - R7
      - Texture stage 2, valid flop included, is gated by the valid of stage 1.
        One transfer loads valid and stops the clock, so ``tex_out_valid``
@@ -94,8 +97,9 @@ Each finding names the testbench run, assertion or run record that covers it.
        cycle, and a gated register with a reset has its enable ORed with the
        reset.
      - texture check in all runs (one ``tex_out_valid`` cycle per transfer,
-       two cycles later), gate-level runs from all-ones and random starts,
-       four-state reset run
+       two cycles later), four-state reset check (``make check-fourstate``);
+       the gate-level runs from all-ones and random starts belong to the
+       whole sign-off run, which has not run yet
    * - R8
      - Four slots need about 5,400 scan flops a lane (1,970 um2). To fit the
        6,000 um2 first planned, the other 19,600 cells would have to average
@@ -105,8 +109,8 @@ Each finding names the testbench run, assertion or run record that covers it.
        cell, and sized again from the first synthesis, which gives a lane of
        82.944 x 162.000 um and a die of 773.28 x 386.64 um. The outline is
        fixed at RTL freeze.
-     - lane's first synthesis record (cell count and area), placed lane's
-       utilization
+     - run records 001 (cell count and area of the first synthesis) and
+       002 (placed lane's utilization)
    * - R9
      - About 2,100 wires cross the spine west of lane column 3, and a 28 um
        spine has about 1,800 tracks on M2, M4 and M6, with M2 mostly taken by
@@ -114,7 +118,8 @@ Each finding names the testbench run, assertion or run record that covers it.
      - medium
      - The spine is set to 57 um (58.32 um as placed) and holds the texture
        repeaters.
-     - top's global-route record (congestion map, overflow, texture slew)
+     - top's global-route record (congestion map, overflow, texture slew),
+       not run yet
    * - S1
      - Lane 0 is granted alone in c0 and lanes 1 to 5 free a slot in c0. With
        the send register sending whole rounds, lane 5 waits for two rounds
@@ -123,8 +128,9 @@ Each finding names the testbench run, assertion or run record that covers it.
      - Each send position has its own beat counter and takes a grant in the
        cycle in which it sends beat 3. Rays being sent count within the
        bound's eight. Lane 5 then gets its last beat in c10.
-     - refill-bound assertion, staggered refill run (lane 0 granted alone,
-       then lanes 1 to 5 freeing together)
+     - refill-bound assertion in every testbench run, which counts rays
+       being sent in its condition, and the refill unit bench, whose lanes
+       free slots at random times
    * - S2
      - A ray overflows its stack before it reaches any leaf. Refill had
        cleared only the stack pointer and the overflow flag, so the restart
@@ -151,8 +157,8 @@ Each finding names the testbench run, assertion or run record that covers it.
        value from 3 to 6 whose 8 x (``RAY_SLOTS`` - 1) covers it. The loop
        is 28 cycles, so ``RAY_SLOTS`` is 5. The buffered child beats (4 x 81
        flops a slot) are counted in the lane's area.
-     - loop table in the specification checked against the sustained
-       workload run, lane's first synthesis record
+     - loop table in the specification, measured as 28 cycles in the lane
+       unit bench; run records 001 and 003
    * - S5
      - ``presetn`` alone could clear the data of a configuration transfer
        while the clk side was capturing it, so the clk side could take a
@@ -162,5 +168,6 @@ Each finding names the testbench run, assertion or run record that covers it.
        After ``presetn`` the pclk side waits for the acknowledge to be low,
        then sends all reset values through the normal handshake. The clk-side
        copies stay unchanged until then.
-     - ``presetn``-alone run in mid-traffic with an APB access in the first
-       cycle after the reset, checking the ``ROOT`` that later rays use
+     - rst_apb run (``presetn`` alone in mid-traffic with a ray and an APB
+       access in the first cycle after the reset), APB crossing unit bench
+       (``presetn`` alone in the middle of a transfer)

@@ -701,6 +701,10 @@ module urmston_rtu_tb;
       // Print two decimals only. The count at the port also holds the child beats still
       // buffered in the lanes at the window edges, which moves it by up to a few hundredths.
       $display("FIGURE box_tests_per_cycle %0.2f", figure);
+
+      // hold the sustained rate to the target within the figure's resolution
+      if (figure < 7.99)
+        report($sformatf("sustained rate %0.4f box tests per cycle, below the target of 8", figure));
     end
   endtask
 
@@ -914,10 +918,7 @@ module urmston_rtu_tb;
       "texture": begin
         case_name = "final";
       end
-      "overflow": begin
-        ray_limit = 120;
-      end
-      "final", "fpspecial": begin
+      "final", "fpspecial", "overflow": begin
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
