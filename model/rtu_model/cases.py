@@ -7,7 +7,7 @@ import random
 import sys
 import time
 
-from . import fp32, scenes, traverse
+from . import fp32, rounding, scenes, traverse
 from .scenes import Primitive, grid_node, make_ray, float_bits
 
 MAX_BEATS = 32768
@@ -356,6 +356,8 @@ def check_final(case):
 
 # Special values
 
+ROUNDING_ROUNDS = 48
+
 SPECIAL_VALUES = [0x7FC00000, 0xFFC00000, 0x7F800001, 0x7F800000, 0xFF800000,
                   0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00400000,
                   0x7F7FFFFF, 0xFF7FFFFF, 0x00800000, 0x80800000]
@@ -392,7 +394,8 @@ def fpspecial_case():
             p[axis] = (p[axis] & 0x807FFFFF) | (rng.choice([1, 253, 254]) << 23)
         node.p = tuple(p)
         node.e = tuple(e)
-    memory = scenes.build_memory(root, 0x3, 0xFFFFFFF8)
+    top, corner = rounding.extend(root)
+    memory = scenes.build_memory(top, 0x3, 0xFFFFFFF8)
 
     rays = []
     for _ in range(400):
@@ -421,13 +424,30 @@ def fpspecial_case():
             else:
                 tmin, tmax = float_bits(rng.uniform(5, 10)), float_bits(rng.uniform(0, 5))
         rays.append(traverse.Ray(tuple(origin), tuple(direction), tmin, tmax))
-    return Case("fpspecial", memory, rays, "special FP32 values in rays and nodes")
+
+    # append rays that turn on the rounding of one plane
+    probes = rounding.probes(corner, ROUNDING_ROUNDS, 5006)
+    case = Case("fpspecial", memory, rays + [probe.ray for probe in probes],
+                "special FP32 values, and planes whose rounding decides the records")
+    case.special_rays = len(rays)
+    case.probes = probes
+    return case
 
 
 def check_fpspecial(case):
-    nan_interval = [result for ray, result in zip(case.rays, case.results)
+    special = case.special_rays
+    nan_interval = [result for ray, result in zip(case.rays[:special], case.results)
                     if fp32.is_nan(ray.tmin) or fp32.is_nan(ray.tmax)]
     assert nan_interval and all(len(result.records) == 1 for result in nan_interval)
+
+    # the scene's own root, under the added one, gives the same records
+    _, children = case.memory.node(case.memory.root)
+    scene = traverse.NodeMemory(case.memory.beats, case.memory.node_base, children[0].ref)
+    for index in range(special):
+        alone = traverse.traverse(scene, case.rays[index], index % traverse.POOL_ENTRIES)
+        assert alone.records == case.results[index].records, "ray %d changed" % index
+
+    rounding.check(case.memory, case.probes, case.results[special:], special)
 
 
 # Heavy leaf traffic

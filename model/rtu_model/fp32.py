@@ -1,6 +1,7 @@
 # FP32 arithmetic
 
 import struct
+from dataclasses import dataclass
 
 SIGN = 0x80000000
 POSITIVE_INFINITY = 0x7F800000
@@ -21,6 +22,19 @@ NAN = "nan"
 NEAREST = "nearest"
 DOWN = "down"
 UP = "up"
+
+# Plane faults, used only by the case generator to prove a ray's sensitivity
+FLIP = "flip"
+NO_CARRY = "no_carry"
+FALSE_CARRY = "false_carry"
+
+
+@dataclass(frozen=True)
+class PlaneFault:
+    """One plane (axis and role) computed wrongly in every box test of a ray."""
+    axis: int
+    exit: bool
+    kind: str
 
 
 def decode(bits):
@@ -114,12 +128,40 @@ def round_nearest(sign, magnitude, exponent):
     return encode(sign, significand, shifted)
 
 
-def round_directed(sign, magnitude, exponent, round_up):
+def alter_carry(magnitude, significand, shifted, fault, complement):
+    """Apply a carry fault to a rounded significand.
+
+    A difference in which c outweighs q * s is formed in the datapath as a
+    complemented sum whose +1 joins the rounding increment, so an exact power
+    of two there also carries into the exponent.
+    """
+    shift = magnitude.bit_length() - 24
+    truncated = magnitude >> shift if shift > 0 else magnitude << -shift
+    exact = shift <= 0 or magnitude & ((1 << shift) - 1) == 0
+    carried = truncated == 0xFFFFFF and significand == 0x800000
+    if complement and exact and truncated == 0x800000:
+        carried = True
+
+    # drop the carry: the exponent stays and the fraction wraps to zero
+    if fault == NO_CARRY and carried:
+        return significand, shifted - 1
+
+    # carry out of an all-ones significand that was not incremented
+    if fault == FALSE_CARRY and significand == 0xFFFFFF and not (complement and exact):
+        return significand, shifted + 1
+    return significand, shifted
+
+
+def round_directed(sign, magnitude, exponent, round_up, fault=None, complement=False):
     """Round toward plus infinity (round_up) or minus infinity, with the plane FTZ rule."""
     if magnitude == 0:
         return POSITIVE_ZERO
+    if fault == FLIP:
+        round_up = not round_up
     direction = UP if round_up else DOWN
     significand, shifted = round_significand(sign, magnitude, exponent, direction)
+    if fault in (NO_CARRY, FALSE_CARRY):
+        significand, shifted = alter_carry(magnitude, significand, shifted, fault, complement)
     biased = shifted + 23 + 127
 
     # nonzero magnitude below 2**-126
@@ -209,7 +251,7 @@ def setup_c(p: int, o: int, d: int) -> int:
     return fp_mul(fp_sub(p, o), d)
 
 
-def plane(q: int, s: int, c: int, round_up: bool) -> int:
+def plane(q: int, s: int, c: int, round_up: bool, fault=None) -> int:
     """q * s + c computed exactly and rounded once in the given direction."""
     q &= 0xFF
     class_s, sign_s, magnitude_s, exponent_s = decode(s)
@@ -232,22 +274,24 @@ def plane(q: int, s: int, c: int, round_up: bool) -> int:
     if product == 0:
         if class_c == ZERO:
             return POSITIVE_ZERO
-        return round_directed(sign_c, magnitude_c, exponent_c, round_up)
+        return round_directed(sign_c, magnitude_c, exponent_c, round_up, fault,
+                              sign_s != sign_c)
     if class_c == ZERO:
-        return round_directed(sign_s, product, exponent_s, round_up)
+        return round_directed(sign_s, product, exponent_s, round_up, fault)
     sign, magnitude, exponent = add_exact(sign_s, product, exponent_s,
                                           sign_c, magnitude_c, exponent_c)
-    return round_directed(sign, magnitude, exponent, round_up)
+    complement = sign_s != sign_c and sign == sign_c
+    return round_directed(sign, magnitude, exponent, round_up, fault, complement)
 
 
-def axis_planes(qlo, qhi, s, c, negative):
+def axis_planes(qlo, qhi, s, c, negative, entry_fault=None, exit_fault=None):
     """Return (entry, exit) of one axis with NaN planes read as infinities."""
     if negative:
-        entry = plane(qhi, s, c, False)
-        exit_ = plane(qlo, s, c, True)
+        entry = plane(qhi, s, c, False, entry_fault)
+        exit_ = plane(qlo, s, c, True, exit_fault)
     else:
-        entry = plane(qlo, s, c, False)
-        exit_ = plane(qhi, s, c, True)
+        entry = plane(qlo, s, c, False, entry_fault)
+        exit_ = plane(qhi, s, c, True, exit_fault)
     if is_nan(entry):
         entry = NEGATIVE_INFINITY
     if is_nan(exit_):
@@ -256,7 +300,7 @@ def axis_planes(qlo, qhi, s, c, negative):
 
 
 def test_child(qlo: tuple, qhi: tuple, s: tuple, c: tuple, dir_sign: tuple,
-               tmin: int, tmax: int) -> tuple:
+               tmin: int, tmax: int, fault: PlaneFault = None) -> tuple:
     """Slab test of one child box; returns (hit, entry distance, exit distance)."""
     tnear = flush(tmin)
     tfar = flush(tmax)
@@ -265,8 +309,15 @@ def test_child(qlo: tuple, qhi: tuple, s: tuple, c: tuple, dir_sign: tuple,
 
     # fold axes left to right, replacing only on a strict change
     for axis in range(3):
+        entry_fault = None
+        exit_fault = None
+        if fault is not None and fault.axis == axis:
+            if fault.exit:
+                exit_fault = fault.kind
+            else:
+                entry_fault = fault.kind
         entry, exit_ = axis_planes(qlo[axis], qhi[axis], s[axis], c[axis],
-                                   dir_sign[axis] & 1)
+                                   dir_sign[axis] & 1, entry_fault, exit_fault)
         entry_value = to_float(entry)
         exit_value = to_float(exit_)
         if entry_value > near_value:

@@ -189,8 +189,12 @@ def sort_near_to_far(hits):
     return [entry for _, entry in ordered]
 
 
-def traverse(memory, ray, ray_id):
-    """Walk one ray and return its records (final last) and its box-test count."""
+def traverse(memory, ray, ray_id, fault=None):
+    """Walk one ray and return its records (final last) and its box-test count.
+
+    fault (an fp32.PlaneFault) alters one plane in every box test; only the
+    case generator's sensitivity checks use it.
+    """
     result = RayResult(records=[], box_tests=0)
     walk_tmin = ray.tmin
     last_exit = ray.tmin
@@ -218,7 +222,7 @@ def traverse(memory, ray, ray_id):
         for index, child in enumerate(children):
             result.box_tests += 1
             hit, entry, exit_ = fp32.test_child(child.qlo, child.qhi, s, c, dir_sign,
-                                                walk_tmin, ray.tmax)
+                                                walk_tmin, ray.tmax, fault)
             if hit:
                 hits.append((index, Entry(child.ref, child.leaf, entry, exit_)))
 

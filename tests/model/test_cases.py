@@ -22,8 +22,10 @@ class CaseFiles(unittest.TestCase):
                     with open(path) as handle:
                         self.assertTrue(handle.read() == text,
                                         "%s is stale, regenerate with %s" % (path, cases.GENERATOR))
+
+        # other inputs share the folder, so only generated cases count
         on_disk = {name for name in os.listdir(CASE_FOLDER)
-                   if os.path.isdir(os.path.join(CASE_FOLDER, name))}
+                   if os.path.exists(os.path.join(CASE_FOLDER, name, "params.hex"))}
         self.assertEqual(on_disk, names)
 
     def test_index_and_parameters_agree(self):

@@ -4,6 +4,7 @@ import unittest
 
 from model.rtu_model import fp32
 from model.rtu_model.fp32 import plane, setup_c, setup_s, fp_mul, fp_sub
+from model.rtu_model.fp32 import FALSE_CARRY, FLIP, NO_CARRY, PlaneFault
 
 hit_test = fp32.test_child
 
@@ -77,6 +78,42 @@ class PlaneRounding(unittest.TestCase):
         self.assertEqual(plane(9, 0x00000001, THREE, False), THREE)
         self.assertEqual(plane(3, ONE, 0x80000001, True), THREE)
         self.assertEqual(plane(3, 0x807FFFFF, 0x007FFFFF, True), PLUS_ZERO)
+
+
+class PlaneFaults(unittest.TestCase):
+
+    def test_flip_takes_the_other_direction(self):
+        self.assertEqual(plane(3, ONE, 0x3DCCCCCD, False, FLIP), 0x40466667)
+        self.assertEqual(plane(3, ONE, 0x3DCCCCCD, True, FLIP), 0x40466666)
+        self.assertEqual(plane(80, 0x3D800000, PLUS_ZERO, True, FLIP), 0x40A00000)
+
+    def test_dropped_carry_halves_the_result(self):
+        # rounding up past 2 lands on 1
+        self.assertEqual(plane(1, 0x3FFFFFFF, 0x30800000, True, NO_CARRY), ONE)
+
+        # -3 + 1 is an exact -2 formed as a complemented sum
+        self.assertEqual(plane(1, ONE, 0xC0400000, True, NO_CARRY), 0xBF800000)
+        self.assertEqual(plane(0, ONE, 0xC0000000, False, NO_CARRY), 0xBF800000)
+
+        # same signs add magnitudes, and no carry is involved
+        self.assertEqual(plane(1, 0xBF800000, 0xC0400000, True, NO_CARRY), 0xC0800000)
+        self.assertEqual(plane(3, ONE, 0x3DCCCCCD, True, NO_CARRY), 0x40466667)
+
+    def test_false_carry_doubles_an_all_ones_result(self):
+        self.assertEqual(plane(1, 0x3FFFFFFF, 0x30800000, False, FALSE_CARRY), 0x407FFFFF)
+        self.assertEqual(plane(1, 0x3FFFFFFF, 0x30800000, True, FALSE_CARRY), TWO)
+        self.assertEqual(plane(3, ONE, 0x3DCCCCCD, False, FALSE_CARRY), 0x40466666)
+
+    def test_fault_alters_one_plane_only(self):
+        ones = (ONE, ONE, ONE)
+        offsets = (0x3DCCCCCD,) * 3
+        # tmin at the exit of the y axis, 3.1 rounded up
+        tmin = 0x40466667
+        args = ((0, 0, 0), (3, 3, 3), ones, offsets, (0, 0, 0), tmin, INF)
+        self.assertTrue(hit_test(*args)[0])
+        self.assertFalse(hit_test(*args, PlaneFault(1, True, FLIP))[0])
+        self.assertTrue(hit_test(*args, PlaneFault(1, False, FLIP))[0])
+        self.assertTrue(hit_test(*args, PlaneFault(1, True, NO_CARRY))[0])
 
 
 class NodeSetup(unittest.TestCase):
