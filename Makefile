@@ -51,3 +51,11 @@ ci-early: lane-check top-synth
 
 ci: model-test ci-signoff flow-ci ci-early
 	@echo "ci: all steps passed"
+
+# layout picture of the placed top for the README
+.PHONY: picture
+picture: doc/figures/urmston_rtu_placed.png
+doc/figures/urmston_rtu_placed.png: build/urmston_rtu/placed.def scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=urmston_rtu PICTURE_DEF=$< PICTURE_OUT=$@ \
+	  openroad -exit -no_init scripts/layout_picture.tcl > build/urmston_rtu/logs/picture.log 2>&1

@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Timing is at the SS corner
+with 5% derates and 33 ps of setup uncertainty. At placement the clocks are
+ideal and the wires are estimated from the placement, so hold, overflow and
+DRC have no figure yet. Figures on the SRAMs rest on their typical-only views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 10 10 10 10 10 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - rtu_lane
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,693 cells, 6,551 um2
+   * - 002
+     - rtu_lane
+     - placement
+     - +56.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 82.944 x 162.000 um, 58.3%, 40,192 cells
+   * - 002
+     - urmston_rtu
+     - placement
+     - +74.1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 773.28 x 386.64 um, 30,095 cells
+
+Records
+-------
+
+* `001 Lane size and slot count <001-lane-size.rst>`_
+* `002 Placement of both levels <002-placement.rst>`_
+* `003 Sustained throughput <003-throughput.rst>`_
