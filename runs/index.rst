@@ -54,3 +54,4 @@ Records
 * `001 Lane size and slot count <001-lane-size.rst>`_
 * `002 Placement of both levels <002-placement.rst>`_
 * `003 Sustained throughput <003-throughput.rst>`_
+* `004 Mutants and coverage <004-mutants-coverage.rst>`_
