@@ -42,7 +42,7 @@ bench:
 
 # sign-off groups that need only the sources
 ci-signoff:
-	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # constraints and taps of each level before routing
 ci-early: lane-check top-synth

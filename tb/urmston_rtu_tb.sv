@@ -714,11 +714,12 @@ module urmston_rtu_tb;
     high = 6;
     low = 2;
 
-    // keep rays waiting for after the reset
-    set_watermarks(8, 48);
+    // Keep rays waiting for after the reset, with enough in the pool that every lane holds
+    // rays with non-empty stacks when the reset comes.
+    set_watermarks(8, 96);
     ray_stop = case_rays;
     ray_enable = 1'b1;
-    wait_mid_traffic(case_rays / 4);
+    wait_mid_traffic(case_rays / 5);
 
     // Lower the high watermark just before the reset. The clk side loses its copy in the
     // reset, so only a reload before ray_in_ready rises keeps the pool at this value.

@@ -260,14 +260,95 @@ def restart_tree(leaves):
     return top
 
 
-def overflow_case():
-    rng = random.Random(3003)
+# Sticky-flag keys. A ray along +x at y in [2, 4] of band 2 misses the sticky
+# tree's own children and enters one of two key trees. There it drops the key
+# leaf (entry 5, below the restart at 8) after the pads that its z third hits
+# (entry 10, past the restart), so the key sits at either stack parity and the
+# ray's sticky flag rests on the key's distance alone. Key distances are 2.0 or
+# more, where bit 29 of the pattern is clear. The entries left above the key
+# lead to one shared node whose only child the ray misses, so the ray emits a
+# single leaf record.
+
+KEY_RAYS = 480
+KEY_BIT = 1 << 29
+Z_THIRDS = ((0.0, 0.3125), (0.3125, 0.6875), (0.6875, 1.0))
+
+
+def key_tree(y, paired, leaves, empty):
+    """Key tree; paired trees drop the key together with its neighbour."""
+    def box(start, end, z=(0.0, 1.0)):
+        return slab(start, end, y=y, z=z)
+
+    # key below the restart, pads past it
+    top = grid_node(4.0)
+    upper = add_node(top, box(4, 12))
+    add_leaf(top, box(5, 14), next(leaves))
+    add_leaf(top, box(10, 14, z=(0.3125, 1.0)), next(leaves))
+    add_leaf(top, box(10, 14, z=(0.6875, 1.0) if paired else (0.3125, 0.6875)), next(leaves))
+
+    # fill the stack above the key
+    middle = add_node(upper, box(4, 9))
+    add_node(upper, box(4.5, 9), empty)
+    add_node(upper, box(4.75, 9), empty)
+    add_node(upper, box(10, 12, z=(0.0, 0.3125) if paired else (0.0, 1.0)), empty)
+    lower = add_node(middle, box(4, 8))
+    for start in (4.25, 4.5, 4.75):
+        add_node(middle, box(start, 8), empty)
+
+    # leaf that sets the restart distance
+    if paired:
+        last = add_node(lower, box(4, 8))
+        add_leaf(last, box(4, 8), next(leaves))
+        add_node(lower, box(4.5, 8), empty)
+        add_node(lower, box(4.75, 8), empty)
+    else:
+        add_leaf(lower, box(4, 8, z=(0.0, 0.6875)), next(leaves))
+        last = add_node(lower, box(4, 8, z=(0.6875, 1.0)))
+        add_leaf(last, box(4, 8), next(leaves))
+        add_node(lower, box(4.5, 8), empty)
+        add_node(lower, box(4.75, 8, z=(0.6875, 1.0)), empty)
+    return top
+
+
+def key_pads(paired, third):
+    """Pads that a ray in a z third drops before the key."""
+    return (0, 1, 2)[third] if paired else (0, 2, 1)[third]
+
+
+def key_ray(rng, y, third):
+    """Ray whose key entry distance lies in [2**k, 2**(k+1)) for a random k from 1 to 16."""
+    exponent = rng.randrange(1, 17)
+    key = rng.uniform(2.0 ** exponent, 2.0 ** (exponent + 1))
+    travel = key + 16
+    slope = 0.03 / travel
+    low, high = Z_THIRDS[third]
+    origin = (5 - key, rng.uniform(y[0] + 0.1, y[1] - 0.1), 4 + rng.uniform(low + 0.06, high - 0.06))
+    direction = (1.0, rng.uniform(-slope, slope), rng.uniform(-slope, slope))
+    tmin = rng.choice([0.0, -0.0, rng.uniform(0, min(0.5, (key - 2) / 2))])
+    tmax = rng.choice([math.inf, key + rng.uniform(6, 40)])
+    return make_ray(origin, direction, tmin, tmax)
+
+
+def overflow_scene(keys=True):
+    """Overflow scene; without keys it is the scene of the first rays alone."""
     leaves = iter(range(0x001000, 0x002000))
     root = grid_node()
     trees = (r1_tree(leaves), no_leaf_tree(), sticky_tree(leaves), restart_tree(leaves))
+    if keys:
+        key_leaves = iter(range(0x003000, 0x004000))
+        empty = grid_node(4.0)
+        add_leaf(empty, slab(0, 1, y=(0.0, 0.5)), next(key_leaves))
+        for y, paired in (((2.0, 3.0), False), ((3.0, 4.0), True)):
+            add_node(trees[2], slab(3, 15, y=y), key_tree(y, paired, key_leaves, empty))
     for band, (tree, end) in enumerate(zip(trees, (5, 8, 3, 15))):
-        add_node(root, slab(0, end, z=(2 * band, 2 * band + 1)), tree)
-    memory = scenes.build_memory(root, 0x100, 0x00010000)
+        height = 4.0 if keys and band == 2 else 1.0
+        add_node(root, slab(0, end, y=(0.0, height), z=(2 * band, 2 * band + 1)), tree)
+    return scenes.build_memory(root, 0x100, 0x00010000)
+
+
+def overflow_case():
+    rng = random.Random(3003)
+    memory = overflow_scene()
 
     rays = []
     kinds = []
@@ -282,8 +363,20 @@ def overflow_case():
             tmin = 5.0 if kind == "r1_at_face" else 0.0
             rays.append(banded_ray(rng, band, tmin=tmin))
             kinds.append(kind)
-    case = Case("overflow", memory, rays, "stack overflow and restart")
+
+    # append the key rays, the six kinds interleaved
+    key_rng = random.Random(3004)
+    parities = []
+    for index in range(KEY_RAYS):
+        paired = index % 2 == 1
+        third = (index // 2) % 3
+        rays.append(key_ray(key_rng, (3.0, 4.0) if paired else (2.0, 3.0), third))
+        kinds.append("key")
+        parities.append(key_pads(paired, third) % 2)
+
+    case = Case("overflow", memory, rays, "stack overflow, restart and the sticky flag")
     case.kinds = kinds
+    case.key_parities = parities
     return case
 
 
@@ -308,6 +401,34 @@ def check_overflow(case):
             assert result.overflows == [True, False] and result.sticky and flag == 1, kind
         elif kind == "restart":
             assert result.overflows == [True, False] and not result.sticky and flag == 0, kind
+
+    # the keys leave the first rays' records as they were
+    first_key = case.kinds.index("key")
+    alone = overflow_scene(keys=False)
+    for index in range(first_key):
+        before = traverse.traverse(alone, case.rays[index], index % traverse.POOL_ENTRIES)
+        assert before.records == case.results[index].records, "ray %d changed" % index
+
+    # each key ray's final record must rest on its key's distance
+    for offset, parity in enumerate(case.key_parities):
+        index = first_key + offset
+        result = case.results[index]
+        assert result.overflows == [True, False] and result.records[-1] & 1, "ray %d" % index
+        restart = result.walk_tmins[1]
+        below = [(number, distance) for number, (walk, distance) in enumerate(result.drops)
+                 if walk == 0 and fp32.fp_less(distance, restart)]
+        assert len(below) == 1, "ray %d drops %d entries below its restart" % (index, len(below))
+        number, distance = below[0]
+
+        # bit 29 is clear from 2.0 up to 2**65
+        assert distance >> 29 == 0b010, "ray %d key distance %08x" % (index, distance)
+        assert number % 2 == parity, "ray %d key at drop %d" % (index, number)
+        fault = traverse.DropFault(parity, KEY_BIT)
+        faulted = traverse.traverse(case.memory, case.rays[index], index % traverse.POOL_ENTRIES,
+                                    drop_fault=fault)
+        assert faulted.records[:-1] == result.records[:-1], "ray %d" % index
+        assert faulted.records[-1] != result.records[-1], \
+            "ray %d: bit 29 of its key distance leaves the final record" % index
 
 
 # Final record marker

@@ -68,6 +68,20 @@ class RayResult:
     overflows: list = field(default_factory=list)
     sticky: bool = False
     deepest: int = 0
+    walk_tmins: list = field(default_factory=list)
+    drops: list = field(default_factory=list)
+
+
+@dataclass(frozen=True)
+class DropFault:
+    """Bits forced on the entry distance of every entry dropped at one stack parity.
+
+    In a circular-buffer stack the bottom advances one position with each drop and
+    stays put over a restart, so the n-th drop of a ray (from 0) sits at position
+    n mod STACK_DEPTH.
+    """
+    parity: int
+    bits: int
 
 
 def field_of(word, low, width):
@@ -189,14 +203,16 @@ def sort_near_to_far(hits):
     return [entry for _, entry in ordered]
 
 
-def traverse(memory, ray, ray_id, fault=None):
+def traverse(memory, ray, ray_id, fault=None, drop_fault=None):
     """Walk one ray and return its records (final last) and its box-test count.
 
-    fault (an fp32.PlaneFault) alters one plane in every box test; only the
-    case generator's sensitivity checks use it.
+    fault (an fp32.PlaneFault) alters one plane in every box test, and drop_fault
+    (a DropFault) the dropped-minimum bookkeeping; only the case generator's
+    sensitivity checks use them.
     """
     result = RayResult(records=[], box_tests=0)
     walk_tmin = ray.tmin
+    result.walk_tmins.append(walk_tmin)
     last_exit = ray.tmin
     stack = []
     overflow = False
@@ -232,8 +248,12 @@ def traverse(memory, ray, ray_id, fault=None):
                 dropped = stack.pop(0)
                 overflow = True
                 walk_overflowed = True
-                if fp32.fp_less(dropped.entry, dropped_min):
-                    dropped_min = dropped.entry
+                distance = dropped.entry
+                if drop_fault is not None and len(result.drops) % 2 == drop_fault.parity:
+                    distance |= drop_fault.bits
+                result.drops.append((result.walks - 1, dropped.entry))
+                if fp32.fp_less(distance, dropped_min):
+                    dropped_min = distance
             stack.append(entry)
         result.deepest = max(result.deepest, len(stack))
 
@@ -257,6 +277,7 @@ def traverse(memory, ray, ray_id, fault=None):
             walk_overflowed = False
             dropped_min = fp32.POSITIVE_INFINITY
             result.walks += 1
+            result.walk_tmins.append(walk_tmin)
             visit(memory.root)
             continue
         incomplete = True if overflow else sticky

@@ -148,6 +148,37 @@ class DesignReview(unittest.TestCase):
         self.assertEqual(result.records[-1], traverse.final_record(2, False))
 
 
+class DropParity(unittest.TestCase):
+
+    def test_key_rays_rest_on_one_parity(self):
+        memory = cases.overflow_scene()
+        rng = random.Random(5)
+        for paired in (False, True):
+            for third in range(3):
+                ray = cases.key_ray(rng, (3.0, 4.0) if paired else (2.0, 3.0), third)
+                result = traverse.traverse(memory, ray, 7)
+                parity = cases.key_pads(paired, third) % 2
+                with self.subTest(paired=paired, third=third):
+                    self.assertEqual(result.records[-1], traverse.final_record(7, True))
+                    self.assertEqual(len(result.records), 2)
+
+                    # only the key's own parity turns the flag off
+                    for forced in (0, 1):
+                        fault = traverse.DropFault(forced, cases.KEY_BIT)
+                        faulted = traverse.traverse(memory, ray, 7, drop_fault=fault)
+                        self.assertEqual(faulted.records[:-1], result.records[:-1])
+                        self.assertEqual(faulted.records[-1] & 1, int(forced != parity))
+
+    def test_drops_are_numbered_over_all_walks(self):
+        leaves = iter(range(0x1000, 0x2000))
+        memory = single_band(cases.r1_tree(leaves), 5, 0)
+        result = traverse.traverse(memory, along_x(), 3)
+        walks = [walk for walk, _ in result.drops]
+        self.assertEqual(walks, sorted(walks))
+        self.assertEqual(set(walks), {0, 1})
+        self.assertEqual(len(result.walk_tmins), 2)
+
+
 class Rejection(unittest.TestCase):
 
     def test_reserved_leaf_in_builder(self):
