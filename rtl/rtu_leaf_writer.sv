@@ -345,11 +345,22 @@ module rtu_leaf_writer (
   assign empty = (queue_count_q == 3'd0) && fifo_empty_q && !read_pending_q
                && !head_valid_q && (route_count == 2'd0);
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check bank use and queue bounds
-  bank0_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_read[0] && bank_write[0]));
-  bank1_single: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_read[1] && bank_write[1]));
-  queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, queue_count_q} + {2'b00, route_count} <= 4'd6);
-  routes_arrive: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  bank0_single: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(bank_read[0] && bank_write[0]));
+  bank1_single: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(bank_read[1] && bank_write[1]));
+  queue_bounded: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) {1'b0, queue_count_q} + {2'b00, route_count} <= 4'd6);
+  routes_arrive: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                   record_valid == {route_count == 2'd2, route_count != 2'd0});
+`endif
 
 endmodule

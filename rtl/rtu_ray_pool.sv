@@ -258,18 +258,27 @@ module rtu_ray_pool
   end
 
 `ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the fill and free rules
-  pool_fill_kept : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> (!fill_full || fill_write));
-  pool_fill_entry_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) accept |-> !occupied[fill_pointer]);
-  pool_free_occupied0 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_valid[0] |-> occupied[free_entry[0]]);
-  pool_free_occupied1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) free_valid[1] |-> occupied[free_entry[1]]);
-  pool_free_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (&free_valid) |-> (free_entry[0] != free_entry[1]));
+  pool_fill_kept : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) accept |-> (!fill_full || fill_write));
+  pool_fill_entry_free : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) accept |-> !occupied[fill_pointer]);
+  pool_free_occupied0 : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) free_valid[0] |-> occupied[free_entry[0]]);
+  pool_free_occupied1 : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) free_valid[1] |-> occupied[free_entry[1]]);
+  pool_free_distinct : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (&free_valid) |-> (free_entry[0] != free_entry[1]));
 
   // A bank that the window reads is never written in the same cycle
-  pool_bank_read_write0 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(plan_read[0] && bank_write[0]));
-  pool_bank_read_write1 : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(plan_read[1] && bank_write[1]));
+  pool_bank_read_write0 : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(plan_read[0] && bank_write[0]));
+  pool_bank_read_write1 : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(plan_read[1] && bank_write[1]));
 
-  pool_window_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pool_window_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     4'(staged_count) + 4'(arrive_count) + 4'(plan_count) <= 4'(SEND_POSITIONS) + 4'(thermometer_count(take)));
 `endif
 

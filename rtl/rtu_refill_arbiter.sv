@@ -91,9 +91,18 @@ module rtu_refill_arbiter
   end
 
 `ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check that no lane frees more slots than it has
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    arbiter_count_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    arbiter_count_limit : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       !(slot_free[lane] && count[lane] == COUNT_BITS'(RAY_SLOTS)));
   end
 `endif

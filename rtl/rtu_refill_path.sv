@@ -147,6 +147,15 @@ module rtu_refill_path
   assign refill_valid = network_valid & {LANES{rst_n}};
 
 `ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Refill bound. A lane that frees a slot in c0 (pulse seen in c1), with no
   // other slot waiting and no ray on its way, sends beat 3 of its new ray by c9
   // if at least 8 accepted rays were not yet granted in c1 and at most 7 rays go
@@ -240,7 +249,7 @@ module rtu_refill_path
     end
 
     // Check the bound
-    refill_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    refill_bound : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       !(watch_now && qualified && age_now > 4'(BOUND_LAST_SEND)));
   end
 `endif

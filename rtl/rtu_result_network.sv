@@ -126,9 +126,20 @@ module rtu_result_network (
   assign record_valid = routed_valid[1:0];
   assign record = routed_data[2*RECORD_BITS-1:0];
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the lane protocol and the routing
-  batch_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (batch_q & ~lane_valid) == '0);
-  taken_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (taken_q & ~lane_valid) == '0);
-  network_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !network_conflict);
+  batch_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (batch_q & ~lane_valid) == '0);
+  taken_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (taken_q & ~lane_valid) == '0);
+  network_clear: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !network_conflict);
+`endif
 
 endmodule

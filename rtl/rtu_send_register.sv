@@ -172,6 +172,15 @@ module rtu_send_register
   end
 
 `ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [LANES-1:0]                          mask;
   logic [2:0]                                expected_rank [0:SEND_POSITIONS-1];
   logic [STAGES*PAIRS-1:0]                   expected_crossed;
@@ -206,16 +215,16 @@ module rtu_send_register
 
   // Check the registered route against it
   for (genvar position = 0; position < SEND_POSITIONS; position++) begin : g_check
-    send_rank_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    send_rank_matches : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       send_rank[SEND_POSITIONS*position +: SEND_POSITIONS] == (active[position] ? SEND_POSITIONS'(1) << expected_rank[position][1:0] : '0));
   end
-  send_route_matches : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active != '0 |-> crossed == expected_crossed);
-  send_lanes_distinct : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(mask) == $countones(active));
+  send_route_matches : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) active != '0 |-> crossed == expected_crossed);
+  send_lanes_distinct : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones(mask) == $countones(active));
   for (genvar position = 0; position < SEND_POSITIONS; position++) begin : g_one_hot
-    send_lane_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) active[position] |-> $onehot(lane[position]));
+    send_lane_one_hot : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) active[position] |-> $onehot(lane[position]));
   end
-  send_load_free : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (load & ~position_free) == '0);
-  send_arrive_copied : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (arrive & stale) == '0);
+  send_load_free : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (load & ~position_free) == '0);
+  send_arrive_copied : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (arrive & stale) == '0);
 `endif
 
 endmodule

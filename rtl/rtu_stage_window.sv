@@ -73,6 +73,15 @@ module rtu_stage_window
   end
 
 `ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [SEND_POSITIONS-1:0] remaining;
 
   always_comb begin
@@ -85,9 +94,9 @@ module rtu_stage_window
   end
 
   // Check the window bookkeeping
-  window_take_staged : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_count <= staged_count);
-  window_arrive_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (arrive & remaining) == '0);
-  window_count_limit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) staged_count <= 3'(SEND_POSITIONS));
+  window_take_staged : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) take_count <= staged_count);
+  window_arrive_empty : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (arrive & remaining) == '0);
+  window_count_limit : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) staged_count <= 3'(SEND_POSITIONS));
 `endif
 
 endmodule
