@@ -39,12 +39,15 @@ set_output_delay {*}$outside -max [expr {0.70 * $period}] $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
 # node fetch ports: the node cache's 500 ps and the top's edge wires
+# These ports meet the top's ports with no cell between, so the lane itself keeps the hold margin that
+# the skew between the top's tree and its own needs: the two trees scale apart from SS to FF.
+set node_hold_margin 50.0
 set node_inputs [get_ports {node_req_ready node_rsp_valid node_rsp_tag* node_rsp_data*}]
 set node_outputs [get_ports {node_req_valid node_req_addr* node_req_tag* node_rsp_ready}]
 set_input_delay {*}$outside -max 550.0 $node_inputs
-set_input_delay {*}$outside -min 0.0 $node_inputs
+set_input_delay {*}$outside -min [expr {-$node_hold_margin}] $node_inputs
 set_output_delay {*}$outside -max 550.0 $node_outputs
-set_output_delay {*}$outside -min 0.0 $node_outputs
+set_output_delay {*}$outside -min [expr {-$node_hold_margin}] $node_outputs
 
 # test ports: half the period outside
 set test_inputs [get_ports {scan_en test_mode scan_in*}]

@@ -51,6 +51,14 @@ set_input_delay {*}$pclk_outside -min 0.0 $pclk_inputs
 set_output_delay {*}$pclk_outside -max 3000.0 $pclk_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $pclk_outputs
 
+# resets
+# rst_n is held steady by the tester through shift and reaches only its synchronizer and the test bypass, so bound it to one period and drop its hold check, as in functional mode.
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+# presetn is held steady by the tester through shift and reaches only its synchronizer and the test bypass, so bound it to one period and drop its hold check, as in functional mode.
+set_max_delay -ignore_clock_latency $period -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
 # crossings between pclk and clk
 # Configuration moves to clk by a four-phase handshake on held words: the request meets a two-flop synchronizer and
 # the words are captured only after it, so every pclk-to-clk path is bounded to one clk period and has no hold check.

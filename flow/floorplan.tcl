@@ -150,7 +150,7 @@ if {![info exists lane_columns]} {
       2 { set y [expr {$middle - $memory_middle_gap / 2 - $height}] }
       3 { set y $core_bottom }
     }
-    set y [expr {floor($y / $row_height) * $row_height}]
+    set y [expr {floor($y / $memory_step_y) * $memory_step_y}]
     place_macro -macro_name $name -location [list $x $y] -orientation $memory_orientation -exact
     puts [format "%s at %.3f %.3f" $name $x $y]
     incr placed

@@ -1,25 +1,49 @@
 # Flow session
 
+set ::flow_started [clock seconds]
 set level $::env(FLOW_LEVEL)
 set build $::env(FLOW_BUILD)
 source flow/platform.tcl
 source flow/$level.tcl
+source $::env(FLOW_HOOKS)
 set ::clock_tree_built 0
 
 proc read_views {{corner SS}} {
-  global tech_lef cell_lefs memory_lefs memory_libs cell_libs
+  global cell_libs memory_libs
+  read_physical_views
+  foreach lib [concat $cell_libs($corner) $memory_libs [block_libs $corner]] {
+    read_liberty $lib
+  }
+}
+
+# Views of several corners in one session, for repair at SS and FF together.
+proc read_corner_views {corners} {
+  global cell_libs memory_libs
+  define_corners {*}$corners
+  read_physical_views
+  foreach corner $corners {
+    foreach lib [concat $cell_libs($corner) $memory_libs [block_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical_views {} {
+  global tech_lef cell_lefs memory_lefs
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $memory_lefs [block_files FLOW_BLOCK_LEFS]] {
     read_lef $lef
-  }
-  foreach lib [concat $cell_libs($corner) $memory_libs [block_files FLOW_BLOCK_LIBS]] {
-    read_liberty $lib
   }
 }
 
 proc block_files {name} {
   if {[info exists ::env($name)]} { return $::env($name) }
   return {}
+}
+
+# A block's timing views are named by corner.
+proc block_libs {corner} {
+  lsearch -all -inline [block_files FLOW_BLOCK_LIBS] *_$corner.lib
 }
 
 proc read_constraints {} {
@@ -29,9 +53,13 @@ proc read_constraints {} {
   set_dont_use $dont_use_cells
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners SS}} {
   global build
-  read_views
+  if {[llength $corners] > 1} {
+    read_corner_views $corners
+  } else {
+    read_views $corners
+  }
   read_db $build/$stage.odb
   read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -193,4 +221,42 @@ proc scan_flops {} {
     dict lappend flops [source_of [$inst findITerm CLK]] $inst
   }
   return $flops
+}
+
+# Stage figures, in the log and in reports/STAGE.rpt: setup at SS, hold at both corners, cells and
+# utilization, with any figures that the stage adds as name and value pairs.
+proc report_stage {stage {more {}}} {
+  global build
+  set block [ord::get_db_block]
+  set figures {}
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    if {$corner eq "SS" || [llength [sta::scenes]] == 1} {
+      lappend figures "setup WNS $corner" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+      lappend figures "setup TNS $corner" [format "%.1f ps" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    }
+    lappend figures "hold worst $corner" [format "%.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock] || $type eq "CORE_WELLTAP" || $type eq "CORE"} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    if {$type eq "CORE"} { incr cells }
+  }
+  set core [$block getCoreArea]
+  lappend figures cells $cells
+  lappend figures utilization [format "%.1f%%" [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]]
+  lappend figures {*}$more
+  lappend figures "run time" "[expr {[clock seconds] - $::flow_started}] s"
+  file mkdir $build/reports
+  set report [open $build/reports/$stage.rpt w]
+  foreach {name value} $figures {
+    puts $report [format "%-18s %s" $name $value]
+    puts [format "%s: %s %s" $stage $name $value]
+  }
+  close $report
 }

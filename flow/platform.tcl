@@ -25,6 +25,7 @@ foreach corner {SS TT FF} {
 set memory_masters {fakeram7_256x256 fakeram_256x64}
 set memory_libs [lmap master $memory_masters { file join $lib_dir $master.lib }]
 set memory_lefs [lmap master $memory_masters { file join $lef_dir $master.lef }]
+set memory_clock_pin clk
 
 # physical views
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -33,6 +34,7 @@ set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set rc_file $platform_dir/setRC.tcl
+set rcx_file $platform_dir/rcx_patterns.rules
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 set row_height 0.270
@@ -42,6 +44,11 @@ set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tie_cells {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Bar the sub-unit drive cells, which crowd pin access, and flops and latches without a scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}

@@ -56,6 +56,21 @@ set block_scan_chains 0
 
 # placement
 set place_density 0.66
+set place_routability 1
+set buffer_inputs 1
+set bare_ports {}
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40.0
+set clock_max_slew 55.0
+set hold_margin 10.0
+
+# routing
+set global_route_adjustment {M1-M5 0.20}
+set routed_setup_margin 5.0
+set routed_hold_margin 5.0
 
 # checks
 set macro_orientations {}

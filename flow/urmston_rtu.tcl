@@ -35,6 +35,8 @@ set macro_halo 2.0
 # so that its pins face east toward the logic.
 set memory_column {fakeram7_256x256 0 fakeram_256x64 0 fakeram_256x64 1 fakeram7_256x256 1}
 set memory_orientation MY
+# Rows and M4 tracks meet every 2.16 um, so memories placed on that step have their M4 pins on tracks.
+set memory_step_y 2.16
 set memory_west_gap 2.16
 set memory_middle_gap 4.32
 set macro_orientations {
@@ -87,3 +89,19 @@ set block_scan_chains 4
 
 # placement
 set place_density 0.60
+set place_routability 0
+set buffer_inputs 1
+# The node fetch ports run straight to the lanes' own port buffers, and no cell can stand over the lanes.
+set bare_ports {node*}
+
+# clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40.0
+set clock_max_slew 55.0
+set hold_margin 10.0
+
+# routing
+set global_route_adjustment {M2-M7 0.25}
+set routed_setup_margin 5.0
+set routed_hold_margin 5.0
