@@ -117,14 +117,25 @@ module rtu_lane_fetch
 
   assign request_space = count_q != 2'd2;
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the queue and the one-request-a-cycle rule
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(enqueue && (count_q == 2'd2)))
       else $error("node request queue overflow");
       assert (32'(dispatch_valid) + 32'(pop_valid) + 32'(root_grant_valid) <= 1)
       else $error("two node requests in one cycle");
     end
   end
+`endif
 
 endmodule

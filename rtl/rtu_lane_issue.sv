@@ -152,12 +152,23 @@ module rtu_lane_issue
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the queue
   always_ff @(posedge clk) begin
-    if (rst_n && header_valid) begin
+    if (reset_seen && rst_n && header_valid) begin
       assert (queue_count_q != COUNT_BITS'(RAY_SLOTS))
       else $error("tester queue overflow");
     end
   end
+`endif
 
 endmodule

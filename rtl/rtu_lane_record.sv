@@ -75,11 +75,22 @@ module rtu_lane_record
 
   assign record_space = count_q != COUNT_BITS'(DEPTH);
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && record_valid) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && record_valid) begin
       assert (count_q != COUNT_BITS'(DEPTH))
       else $error("record queue overflow");
     end
   end
+`endif
 
 endmodule

@@ -111,7 +111,9 @@ module rtu_lane_response
   logic [95:0] c_q [RAY_SLOTS];
   logic [23:0] qlo_q [RAY_SLOTS][4];
   logic [23:0] qhi_q [RAY_SLOTS][4];
-  logic        leaf_q [RAY_SLOTS][4];
+  // Pack the one-bit leaf flags per slot. As an array of bits, flop leaf_q[s][k] would
+  // hold child k in one netlist and bit k of the slot's word (child 3 - k) in another.
+  logic [3:0]  leaf_q [RAY_SLOTS];
   logic [31:0] reference_q [RAY_SLOTS][4];
 
   for (genvar s = 0; s < RAY_SLOTS; s++) begin : g_slot

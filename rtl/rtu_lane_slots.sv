@@ -222,17 +222,28 @@ module rtu_lane_slots
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check the refill protocol
   always_ff @(posedge clk) begin
-    if (rst_n && refill_valid && (refill_beat == 2'd0)) begin
+    if (reset_seen && rst_n && refill_valid && (refill_beat == 2'd0)) begin
       assert (target_found)
       else $error("refill beat 0 with no empty slot");
     end
   end
 
   refill_beats_in_sequence: assert property (
-    @(posedge clk) rst_n && refill_valid && (refill_beat != 2'd0)
+    @(posedge clk) reset_seen && rst_n && refill_valid && (refill_beat != 2'd0)
       |-> $past(refill_valid) && (refill_beat == $past(refill_beat) + 2'd1)
   ) else $error("refill beat %0d out of sequence", refill_beat);
+`endif
 
 endmodule

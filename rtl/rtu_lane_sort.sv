@@ -177,16 +177,27 @@ module rtu_lane_sort
   assign push_first = bank_q[high_q];
   assign push_second = bank_q[high_q - 2'd1];
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that results never overtake the pushes
   always_ff @(posedge clk) begin
-    if (rst_n && result_valid && (result_child != 2'd0)) begin
+    if (reset_seen && rst_n && result_valid && (result_child != 2'd0)) begin
       assert (!pending_q)
       else $error("result of child %0d while pushes are pending", result_child);
     end
-    if (rst_n && start) begin
+    if (reset_seen && rst_n && start) begin
       assert (!pending_more)
       else $error("node finished before the previous pushes");
     end
   end
+`endif
 
 endmodule

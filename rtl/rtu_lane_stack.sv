@@ -242,16 +242,27 @@ module rtu_lane_stack
     end
   end
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that one slot sees one operation at a time
   always_ff @(posedge clk) begin
-    if (rst_n && push_valid && pop_valid) begin
+    if (reset_seen && rst_n && push_valid && pop_valid) begin
       assert (push_slot != pop_slot)
       else $error("push and pop of slot %0d in one cycle", push_slot);
     end
-    if (rst_n && pop_valid) begin
+    if (reset_seen && rst_n && pop_valid) begin
       assert (count_q[pop_slot] != 4'd0)
       else $error("pop of the empty stack of slot %0d", pop_slot);
     end
   end
+`endif
 
 endmodule
