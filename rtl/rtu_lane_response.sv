@@ -198,12 +198,23 @@ module rtu_lane_response
     read_c = setup_bypass ? setup_out_c : c_q[read_slot];
   end
 
+`ifndef SYNTHESIS
+  // Judge nothing before the first reset, because a random start can show the reset released.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // check that the beats of a node keep their tag
   always_ff @(posedge clk) begin
-    if (rst_n && is_child) begin
+    if (reset_seen && rst_n && is_child) begin
       assert (rsp_tag == slot_q)
       else $error("child beat with tag %0d inside the node of slot %0d", rsp_tag, slot_q);
     end
   end
+`endif
 
 endmodule
