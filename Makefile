@@ -14,10 +14,11 @@ include checks.mk
 help:
 	@echo "make ci           the checks that run on every landing"
 	@echo "make bench        the top-level testbench in Verilator"
-	@echo "make lane-flow    lane: synthesis to placement, checks, views and equivalence"
-	@echo "make top-flow     top: synthesis to placement and checks"
+	@echo "make lane-flow    lane: synthesis to GDS, checks, views and equivalence"
+	@echo "make top-flow     top: synthesis to GDS and checks"
 	@echo "make checks       own checks: scan shift, four-state reset, Vt share, clocks, flat timing"
 	@echo "make checks-bad   each own check on a bad input, which it must fail"
+	@echo "make signoff      every level to GDS, the whole sign-off of each, and the own checks"
 
 # reference model and its cases
 model-test:
@@ -51,6 +52,13 @@ ci-early: lane-check top-synth
 
 ci: model-test ci-signoff flow-ci ci-early
 	@echo "ci: all steps passed"
+
+# every level from synthesis to GDS, the whole sign-off of each, then the own checks
+.PHONY: signoff
+signoff: lane-flow top-flow
+	$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/rtu_lane
+	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --out build/signoff/urmston_rtu
+	$(MAKE) checks checks-bad CHECK_STAGE=final
 
 # layout picture of the placed top for the README
 .PHONY: picture

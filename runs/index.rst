@@ -48,6 +48,25 @@ and are estimates.
      - n/a
      - 773.28 x 386.64 um, 30,095 cells
 
+   * - 005
+     - rtu_lane
+     - whole sign-off
+     - +17.9
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 61.3%, 43,025 cells
+   * - 006
+     - urmston_rtu
+     - routed, first sign-off runs
+     - +58.4 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0 after detailed routing
+     - 0 router violations
+     - 773.28 x 386.64 um, 32,584 cells
+
 Records
 -------
 
@@ -55,3 +74,5 @@ Records
 * `002 Placement of both levels <002-placement.rst>`_
 * `003 Sustained throughput <003-throughput.rst>`_
 * `004 Mutants and coverage <004-mutants-coverage.rst>`_
+* `005 First whole sign-off of the lane <005-lane-signoff.rst>`_
+* `006 First sign-off runs of the top <006-top-signoff.rst>`_
