@@ -118,8 +118,10 @@ Each finding names the testbench run, assertion or run record that covers it.
      - medium
      - The spine is set to 57 um (58.32 um as placed) and holds the texture
        repeaters.
-     - top's global-route record (congestion map, overflow, texture slew),
-       not run yet
+     - run record 006: 38 overflowing edges at the top's global route,
+       cleared by detailed routing with no violation; 38 slew misses remain
+       open on the texture pipe's scan enables and long spine wires, and
+       the congestion map is not recorded yet
    * - S1
      - Lane 0 is granted alone in c0 and lanes 1 to 5 free a slot in c0. With
        the send register sending whole rounds, lane 5 waits for two rounds
