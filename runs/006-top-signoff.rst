@@ -35,15 +35,26 @@ failed:
   DEF, so the merge itself drops shapes and cells of the top; the cause is
   not found yet.
 
+Later in the same whole run, slack passed in every mode and corner (setup
++15.7 ps at SS, hold +8.6 ps at FF, the lanes timed by their views) and
+corners passed. Electrical failed again, on a changed layout figure:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed
+     fail slew/func/SS: 50 pins over; worst max_length23254/A 0.4192 ns (at most 0.32)
+     fail port_buffers: 18 ports meet logic with no buffer or pad between:
+          apb_paddr[0], apb_paddr[10], apb_paddr[11], apb_paddr[1], apb_paddr[2] and 13 more
+
 Causes still to work on:
 
-* The node ports run straight from the die's edge to the lanes' pins, so no
-  port has a buffer. The floorplan needs a band of rows between each lane row
-  and the die's edge for the port buffers.
-* The reset pin reaches its synchronizer's first stage with too little delay
-  for scan-shift hold; a hold buffer on that path is the fix.
-* The 38 slew misses sit on the texture pipe's scan enables and on long
-  spine wires.
+* In the timing-only pass the node ports ran straight from the die's edge to
+  the lanes' pins with no port buffer; the whole run's layout has them, and 18
+  other ports (APB address bits among them) still meet logic unbuffered.
+* The scan-shift hold miss on ``rst_n`` of the timing-only pass is gone in the
+  whole run.
+* The slew misses sit on long spine wires and on scan enables of wide
+  registers (leaf writer queue, texture pipe).
 
 Not run yet on the top: routing, DRC, power, static drop, timing of the whole
 run, and the own checks on the routed data (scan shift, flat timing).

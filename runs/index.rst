@@ -59,10 +59,10 @@ and are estimates.
      - 82.944 x 162.000 um, 61.3%, 43,025 cells
    * - 006
      - urmston_rtu
-     - routed, first sign-off runs
-     - +58.4 (flow)
+     - routed, first whole sign-off (not complete)
+     - +15.7
      - 0
-     - +9.7 (flow)
+     - +8.6
      - 0 after detailed routing
      - 0 router violations
      - 773.28 x 386.64 um, 32,584 cells

@@ -25,8 +25,8 @@ from the commit or run named in each row.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | lane +17.9 ps setup at sign-off; top +58.4 ps in the flow's routed timing, not yet at sign-off | 005, 006 |
-| Hold at SS and FF, 10 ps uncertainty | met | lane +10.2 ps at sign-off; top +9.7 ps in the flow | 005, 006 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +17.9 ps, top +15.7 ps (lanes by their views; flat timing not run) | 005, 006 |
+| Hold at SS and FF, 10 ps uncertainty | met | lane +10.2 ps, top +8.6 ps at sign-off, both modes | 005, 006 |
 | Throughput while the pool holds rays | 8 box tests per cycle | 8.00 (raw 7.998; resolution 0.01) | 003 |
 | Refill bound | last beat by cycle 10 | asserted in every testbench run, never fired | bench |
 | Lane cells | about 25,000 (ceiling 50,000) | 37,693 synthesized, 43,025 routed (fill not counted) | 001, 005 |
