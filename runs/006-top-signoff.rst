@@ -36,8 +36,9 @@ failed:
   not found yet.
 
 Later in the same whole run, slack passed in every mode and corner (setup
-+15.7 ps at SS, hold +8.6 ps at FF, the lanes timed by their views) and
-corners passed. Electrical failed again, on a changed layout figure:
++15.7 ps at SS, hold +8.6 ps at FF, the lanes timed by their views), and
+corners, parasitics and grid passed. Routing, DRC, clocks, power, static
+drop, goals and levels had not reported when the session's runs ended. Electrical failed again, on a changed layout figure:
 
 .. code-block:: text
 
