@@ -5,6 +5,9 @@ The lane was taken from synthesis to GDS by ``make`` (clock tree, global and
 detailed routing, fill, GDS merge, views) and the whole sign-off ran on it
 (``signoff run signoff/rtu_lane.toml``, 55 minutes at 8 cores). The layout
 came from the flow committed with this record and the RTL of commit 3698b48.
+The leaf-flag declaration below was changed in the working tree about half an
+hour into the run, so checks that read the RTL after that saw the new
+declaration; the rtl check's failure is from the old one.
 Verdict: SIGNOFF FAIL, 23 checks passed, 4 failed.
 
 .. list-table::
