@@ -31,9 +31,10 @@ failed:
 * crossings: the entry for the scan-shift mode matched nothing, because that
   mode is only shifted and not searched. The entry was removed.
 * lvs: the GDS lacked 917,654 wires and 1,780,456 cells of the database, so
-  the connections were not traced. The GDS was written two minutes after the
-  DEF, so the merge itself drops shapes and cells of the top; the cause is
-  not found yet.
+  the connections were not traced. Rebuilds of the top ran while this check
+  read the GDS, so it read a file being rewritten; a GDS written afterwards
+  holds the same 1,831,846 cell instances as its DEF. The merge now writes
+  to a temporary file and renames it.
 
 Later in the same whole run, slack passed in every mode and corner (setup
 +15.7 ps at SS, hold +8.6 ps at FF, the lanes timed by their views), and

@@ -36,7 +36,7 @@ from the commit or run named in each row.
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
 | SLVT share | at most 32% | lane 8.0%, top with lanes 8.2% of cells | 002 |
 | Static IR drop | top 2.0%, lane 1.0% | lane 0.76%; top not measured yet | 005 |
-| DRC and LVS | no class beyond a stock block's | lane clean; top LVS failed (the GDS merge drops shapes of the top) | 005, 006 |
+| DRC and LVS | no class beyond a stock block's | lane clean; top LVS failed on a GDS being rewritten during the run, not rerun | 005, 006 |
 | Coverage | 90% lines and branches | top 99.6% and 99.0% | 004 |
 | Mutants | 85% of 30, 70% of 20 control | top 93% and 70%; lane 87% and 90% | 004, 005 |
 
