@@ -33,8 +33,9 @@ failed:
 * lvs: the GDS lacked 917,654 wires and 1,780,456 cells of the database, so
   the connections were not traced. Rebuilds of the top ran while this check
   read the GDS, so it read a file being rewritten; a GDS written afterwards
-  holds the same 1,831,846 cell instances as its DEF. The merge now writes
-  to a temporary file and renames it.
+  holds the same 1,831,846 cell instances as its DEF. Writing the GDS to a
+  temporary file and renaming it would keep a reader from a half-written
+  file; that change is not landed yet.
 
 Later in the same whole run, slack passed in every mode and corner (setup
 +15.7 ps at SS, hold +8.6 ps at FF, the lanes timed by their views), and
