@@ -6,8 +6,8 @@ proc build_clock_tree {buffers root max_skew max_slew} {
 }
 
 # Buffer the ports held by case analysis too, such as scan_en, which the repair leaves alone otherwise.
-proc repair_limits {} {
-  repair_design -case_ports
+proc repair_limits {{slew_margin 0}} {
+  repair_design -case_ports -slew_margin $slew_margin
 }
 
 # Keep the buffers behind the ports through the repairs, which remove those that do not pay otherwise.
