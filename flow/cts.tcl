@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 # tree
 build_clock_tree $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
 
-# Leaves of the register trees: nets at register clock pins, reached from a port through buffers alone.
+# Find the leaves of the register trees, the nets at register clock pins that a port reaches through buffers alone.
 proc register_leaves {} {
   set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -117,6 +117,24 @@ proc free_tracks {layer lo hi spans} {
 
 # netlist walks
 
+# Keep the scan enable tree, its buffers, inverters and nets, from repairs, or free it for them.
+proc keep_scan_enable_tree {keep} {
+  set tree {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend tree $net
+    $net setDoNotTouch $keep
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_through [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]]} continue
+      $inst setDoNotTouch $keep
+      lappend nets [[scan_output $inst] getNet]
+    }
+  }
+  return $tree
+}
+
 proc driver_of {net} {
   if {$net eq "NULL"} { return "" }
   foreach iterm [$net getITerms] {

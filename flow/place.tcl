@@ -3,7 +3,7 @@
 source flow/load.tcl
 open_stage scan {SS FF}
 
-# Keep the nets from these ports to the blocks bare: they run over the blocks, where no cell can stand.
+# Keep the nets from these ports to the blocks bare, because they run over the blocks, where no cell can stand.
 foreach pattern $bare_ports {
   set_dont_touch [get_nets -of_objects [get_ports $pattern]]
 }
@@ -35,19 +35,8 @@ repair_timing -setup
 detailed_placement
 estimate_parasitics -placement
 
-# Keep the scan enable tree as built: case analysis holds scan_en, so later repairs would take its buffers out.
-set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-  set nets [lassign $nets net]
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} continue
-    $inst setDoNotTouch 1
-    lappend nets [[scan_output $inst] getNet]
-  }
-}
+# Keep the scan enable tree as built. Case analysis holds scan_en, so later repairs would take its buffers out.
+keep_scan_enable_tree 1
 
 report_stage placed
 save_stage placed

@@ -84,6 +84,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(out)
+# Write beside the old layout and replace it at once, so that no reader meets a half-written file.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+layout.write(out + ".partial", save_options)
+os.replace(out + ".partial", out)
 print(f"wrote {out}: {len(list(layout.each_cell()))} cells, {errors} without layout")
 sys.exit(1 if errors else 0)

@@ -100,6 +100,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 40.0
 set clock_max_slew 55.0
 set hold_margin 10.0
+set scan_enable_slew_margin 20
 
 # routing
 set global_route_adjustment {M2-M7 0.25}

@@ -1,6 +1,6 @@
 # Block views
 
-# One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+# Write one corner a session. With several loaded, every view would take the slow corner's clock-to-output.
 source flow/load.tcl
 set corner $::env(FLOW_CORNER)
 set stage $::env(FLOW_VIEWS_FROM)

@@ -51,7 +51,7 @@ scheme = "qualified"
 from = ["u_apb_regs.hold_root_q*", "u_apb_regs.hold_node_base_q*", "u_apb_regs.hold_watermark_low_q*", "u_apb_regs.hold_watermark_high_q*", "u_config_sync.status_hold_q*"]
 reason = "held transfer data: it changes only while its handshake is idle and is captured on an enable derived from the synchronized request or acknowledge"
 
-# Static drop is fed at the bumps: one for each rail where an M9 strap crosses an M8 strap of its net,
+# Static drop is fed at the bumps, one for each rail where an M9 strap crosses an M8 strap of its net,
 # 50.4 um apart both ways. A bump's pad is 16 um across, so it feeds its M9 strap at three points.
 [power]
 sources.VDD = [
