@@ -39,8 +39,8 @@ set_output_delay {*}$outside -max [expr {0.70 * $period}] $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
 # node fetch ports: the node cache's 500 ps and the top's edge wires
-# These ports meet the top's ports with no cell between, so the lane itself keeps the hold margin that
-# the skew between the top's tree and its own needs. The two trees scale apart from SS to FF.
+# Only a port buffer stands between these ports and the top's, so the lane itself keeps the hold margin
+# that the skew between the top's tree and its own needs. The two trees scale apart from SS to FF.
 set node_hold_margin 50.0
 set node_inputs [get_ports {node_req_ready node_rsp_valid node_rsp_tag* node_rsp_data*}]
 set node_outputs [get_ports {node_req_valid node_req_addr* node_req_tag* node_rsp_ready}]

@@ -99,7 +99,7 @@ if {![info exists lane_columns]} {
   set lane_pitch [round_up [expr {$lane_width + $lane_channel}] $die_step_x]
   set head [round_up $head_width $die_step_x]
   set die_width [round_up [expr {$head + ($lane_columns - 1) * $lane_pitch + $lane_width + $east_margin}] $die_step_x]
-  set die_height [round_up [expr {2 * $lane_height + $spine_height + 2 * $edge_margin}] $die_step_y]
+  set die_height [round_up [expr {2 * $lane_height + $spine_height + 2 * ($edge_margin + $port_band)}] $die_step_y]
   if {[llength $fixed_die]} {
     lassign $fixed_die die_width die_height
   }
@@ -112,8 +112,8 @@ if {![info exists lane_columns]} {
   source $tracks_file
 
   # lanes in two rows, the south row mirrored so that its node pins face south
-  set north_y [expr {$die_height - $edge_margin - $lane_height}]
-  set south_y $edge_margin
+  set north_y [expr {$die_height - $edge_margin - $port_band - $lane_height}]
+  set south_y [expr {$edge_margin + $port_band}]
   foreach {row names} $lane_rows {
     set y [expr {$row eq "north" ? $north_y : $south_y}]
     set column 0
@@ -127,7 +127,7 @@ if {![info exists lane_columns]} {
   set spine_top $north_y
 
   # Keep cells out of the lane rows, so that the channels stay plain.
-  foreach {low high} [list 0.0 $spine_bottom $spine_top $die_height] {
+  foreach {low high} [list $south_y $spine_bottom $spine_top [expr {$north_y + $lane_height}]] {
     odb::dbBlockage_create $block [dbu [expr {$head - $macro_halo}]] [dbu $low] [dbu $die_width] [dbu $high]
   }
 

@@ -3,11 +3,6 @@
 source flow/load.tcl
 open_stage scan {SS FF}
 
-# Keep the nets from these ports to the blocks bare, because they run over the blocks, where no cell can stand.
-foreach pattern $bare_ports {
-  set_dont_touch [get_nets -of_objects [get_ports $pattern]]
-}
-
 # first placement, for the scan order
 set options [list -timing_driven -density $place_density]
 if {$place_routability} {
@@ -22,6 +17,19 @@ source flow/scan_stitch.tcl
 if {$buffer_inputs} {
   keep_port_buffers
   buffer_ports -inputs
+}
+
+# Buffer the outputs that a block drives, just inside the core from the port.
+set core [[ord::get_db_block] getCoreArea]
+foreach pattern $buffer_outputs {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 1.0]), [$core yMax] - [dbu 1.0])}]
+    insert_buffer -buffer_cell $output_port_buffer -net [[$bterm getNet] getName] \
+      -location [list [microns $x] [microns $y]] -buffer_name output
+  }
 }
 
 # placement with chains

@@ -58,7 +58,7 @@ set block_scan_chains 0
 set place_density 0.66
 set place_routability 1
 set buffer_inputs 1
-set bare_ports {}
+set buffer_outputs {}
 
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

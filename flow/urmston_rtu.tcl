@@ -20,6 +20,8 @@ set lane_channel 4.0
 set head_width 75.0
 set spine_height 57.0
 set edge_margin 2.16
+# Rows between each lane row and its die edge hold the node fetch ports' buffers.
+set port_band 4.32
 set east_margin 4.32
 set core_margin 2.16
 set die_step_x 0.432
@@ -91,8 +93,9 @@ set block_scan_chains 4
 set place_density 0.60
 set place_routability 0
 set buffer_inputs 1
-# The node fetch ports run straight to the lanes' own port buffers, and no cell can stand over the lanes.
-set bare_ports {node*}
+# A lane pin drives these outputs, so they get a buffer of their own in the port band.
+set buffer_outputs {node*}
+set output_port_buffer BUFx2_ASAP7_75t_R
 
 # clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
