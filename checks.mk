@@ -119,9 +119,13 @@ check-flat-timing:
 	  $(call check_spef,$(CHECK_TOP),SS) $(call check_spef,$(CHECK_LANE),SS) \
 	  $(call check_spef,$(CHECK_TOP),FF) $(call check_spef,$(CHECK_LANE),FF) $(CHECK_BUILD)/flat_timing
 
-# the lane's parasitics missing
+# the lane's parasitics missing, and then the routed top's functional mode at SS under 200 ps of setup uncertainty
 check-flat-timing-bad:
 	$(call check_must_fail,flat_timing_bad,FLAT_TIMING_RUN="$(check_layout)" scripts/flat_timing.sh \
 	  $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_LANE)/$(CHECK_STAGE).v \
 	  $(call check_spef,$(CHECK_TOP),SS) $(CHECK_BUILD)/bad_flat/rtu_lane_SS.spef \
 	  $(call check_spef,$(CHECK_TOP),FF) $(CHECK_BUILD)/bad_flat/rtu_lane_FF.spef $(CHECK_BUILD)/bad_flat,cannot run: missing)
+	$(call check_must_fail,flat_timing_uncertainty_bad,FLAT_CORNER=SS FLAT_MODE=func FLAT_SDC=tests/cases/bad_flat/func_uncertainty.sdc \
+	  FLAT_TOP_NETLIST=$(CHECK_TOP)/$(CHECK_FINAL).v FLAT_LANE_NETLIST=$(CHECK_LANE)/$(CHECK_FINAL).v \
+	  FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),SS) FLAT_LANE_SPEF=$(call check_spef,$(CHECK_LANE),SS) \
+	  timeout $(CHECK_TIMEOUT) $(check_layout) scripts/flat_timing.tcl,FAIL flat timing func SS: setup WNS)

@@ -19,6 +19,9 @@ set lane_netlist $::env(FLAT_LANE_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set lane_spef $::env(FLAT_LANE_SPEF)
 set sdc constraints/urmston_rtu.$mode.sdc
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+  set sdc $::env(FLAT_SDC)
+}
 set lanes [lmap index {00 01 02 03 04 05 06 07 08 09 10 11 12 13 14 15} { string cat u_lane $index }]
 
 # check the inputs
