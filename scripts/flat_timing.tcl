@@ -57,16 +57,49 @@ if {[catch {
 }
 puts "flat timing: parasitics read in [expr {[clock seconds] - $started}] s"
 
-# Every driver must have its net's parasitics, or a SPEF does not belong to its netlist.
+# Every driver with a load must have its net's parasitics, or a SPEF does not belong to its netlist.
+# Extraction writes no net for an output that drives nothing, such as an unused carry.
 with_output_to_variable annotation [list report_parasitic_annotation -report_unannotated]
-set lines [split [string trim $annotation] "\n"]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
   cannot_run "no count of unannotated drivers in the annotation report"
 }
-puts "flat timing: $unannotated drivers without parasitics"
-foreach line [lrange $lines 1 10] {
-  if {[string match " *" $line]} { puts "  $line" }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  cannot_run "no count of partially unannotated drivers in the annotation report"
 }
+set drivers {}
+set section ""
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+    set section [expr {$partly eq "" ? "whole" : "partial"}]
+  } elseif {$section eq "whole" && [string trim $line] ne ""} {
+    lappend drivers [string trim $line]
+  }
+}
+if {[llength $drivers] != $listed} {
+  cannot_run "the annotation report counts $listed drivers and lists [llength $drivers]"
+}
+if {$partial > 0} {
+  puts "flat timing: $partial drivers with parasitics for only some of their loads"
+}
+set unannotated 0
+set unloaded 0
+foreach name $drivers {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq ""} { cannot_run "no pin or port $name from the annotation report" }
+  set net [get_nets -quiet -of_objects $pin]
+  set others 0
+  if {$net ne ""} {
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  }
+  if {$others > 0} {
+    incr unannotated
+    if {$unannotated <= 10} { puts "  $name" }
+  } else {
+    incr unloaded
+  }
+}
+puts "flat timing: $unannotated drivers with loads and without parasitics, $unloaded more that drive nothing"
 
 # read the constraints on the built tree
 set ::clock_tree_built 1
@@ -88,6 +121,7 @@ report_checks -path_delay min
 
 set failures {}
 if {$unannotated > 0} { lappend failures "$unannotated drivers without parasitics" }
+if {$partial > 0} { lappend failures "$partial drivers with parasitics for only some loads" }
 if {$corner eq "SS" && $setup_wns < 0} { lappend failures [format "setup WNS %.1f ps" $setup_wns] }
 if {$hold_wns < 0} { lappend failures [format "hold worst %.1f ps" $hold_wns] }
 if {[llength $failures]} {
