@@ -44,7 +44,8 @@ Each finding names the testbench run, assertion or run record that covers it.
      - refill-bound assertion in every testbench run, burst run (rays that
        end after the root node, so that many lanes free slots together),
        refill unit bench (``tests/refill``) with eight lanes freeing in one
-       cycle
+       cycle, and the sign-off's gate-level runs of the routed lanes inside
+       the top (run records 007 and 008)
    * - R3
      - The output reads entry 8 (bank 0) while the writer's next entry is 10
        (bank 0). The single-port bank gets two accesses and one is lost, and
@@ -97,9 +98,9 @@ Each finding names the testbench run, assertion or run record that covers it.
        cycle, and a gated register with a reset has its enable ORed with the
        reset.
      - texture check in all runs (one ``tex_out_valid`` cycle per transfer,
-       two cycles later), four-state reset check (``make check-fourstate``);
-       the gate-level runs from all-ones and random starts belong to the
-       whole sign-off run, which has not run yet
+       two cycles later), four-state reset check (``make check-fourstate``),
+       and the gate-level runs from all-ones and random starts in the whole
+       sign-off runs of both levels (run records 007 and 008)
    * - R8
      - Four slots need about 5,400 scan flops a lane (1,970 um2). To fit the
        6,000 um2 first planned, the other 19,600 cells would have to average
@@ -107,10 +108,10 @@ Each finding names the testbench run, assertion or run record that covers it.
      - high
      - The lane and the die are sized from the cell estimate at 0.10 um2 a
        cell, and sized again from the first synthesis, which gives a lane of
-       82.944 x 162.000 um and a die of 773.28 x 386.64 um. The outline is
-       fixed at RTL freeze.
-     - run records 001 (cell count and area of the first synthesis) and
-       002 (placed lane's utilization)
+       82.944 x 162.000 um and a die of 773.28 x 395.28 um, fixed at RTL
+       freeze.
+     - run records 001 (cell count and area of the first synthesis), 002
+       (placed lane's utilization) and 007 (routed lane at 61.5%)
    * - R9
      - About 2,100 wires cross the spine west of lane column 3, and a 28 um
        spine has about 1,800 tracks on M2, M4 and M6, with M2 mostly taken by
@@ -118,10 +119,10 @@ Each finding names the testbench run, assertion or run record that covers it.
      - medium
      - The spine is set to 57 um (58.32 um as placed) and holds the texture
        repeaters.
-     - run record 006: 38 overflowing edges at the top's global route,
-       cleared by detailed routing with no violation; 38 slew misses remain
-       open on the texture pipe's scan enables and long spine wires, and
-       the congestion map is not recorded yet
+     - run record 008: 25 overflowing edges at the top's global route, all
+       in the spine and 23 of them between x = 315 and 340 um, west of lane
+       column 3; detailed routing cleared them with no violation, and
+       sign-off found no slew miss
    * - S1
      - Lane 0 is granted alone in c0 and lanes 1 to 5 free a slot in c0. With
        the send register sending whole rounds, lane 5 waits for two rounds

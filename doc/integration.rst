@@ -2,7 +2,7 @@
 Urmston-RTU integration notes
 =============================
 
-Urmston-RTU is a hard macro of 773.28 x 386.64 um that sits beside its shader
+Urmston-RTU is a hard macro of 773.28 x 395.28 um that sits beside its shader
 core. It takes rays and returns leaf records on its west edge, fetches nodes
 from 16 node-cache banks along its north and south edges, and carries the
 texture unit's return bus from its west edge to its east edge. The ports,
@@ -171,8 +171,7 @@ The Makefile builds all views from a clean checkout with the installed tools.
 Floorplan interface
 ===================
 
-The outline is 773.28 x 386.64 um (2.0 : 1), as placed from the first
-synthesis. It is not frozen yet and is fixed at RTL freeze.
+The outline is 773.28 x 395.28 um (1.96 : 1), fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +221,6 @@ Known risks
 * The SRAM figures rest on typical-only views and are estimates.
 * The lane came out at 37,693 cells after synthesis, about 1.5 times the
   planned 25,000, and the block at about 673,000 placed cells against the
-  planned 419,000. The outline is sized from these figures and can still
-  change before RTL freeze.
+  planned 419,000. The outline is sized from these figures.
 * The throughput target equals the testers' peak and holds only under the
   conditions that the specification states with it.

@@ -800,8 +800,32 @@ Floorplan
 The outline is a rectangle of about 2:1. The lanes sit in two rows of eight,
 north and south of the top's spine, and the head with the SRAM column sits at
 the west end. The sizes below are the placed sizes, derived from the first
-synthesis with ``RAY_SLOTS`` = 5. The outline is not frozen yet. It is fixed at
-RTL freeze.
+synthesis with ``RAY_SLOTS`` = 5.
+
+The RTL is frozen at commit 2df13c6, and the outline with it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - ``urmston_rtu`` die
+     - 773.280
+     - 395.280
+     - 305,662
+   * - ``rtu_lane``
+     - 82.944
+     - 162.000
+     - 13,437
+
+The lane's size gives 58% utilization after the scan flop swap and taps, and
+the die holds two rows of eight lanes, the spine, the head and the port bands
+in a 1.96 : 1 rectangle. After freeze, an RTL change needs a reason from a
+sign-off report, a review finding or a failing test, and is recorded in
+``runs/`` with that reason.
 
 Lane area
 ---------
@@ -887,28 +911,35 @@ Die and regions
      - Placed size (um)
      - Contents
    * - Die
-     - 773.28 x 386.64
-     - outline 2.0 : 1
+     - 773.28 x 395.28
+     - outline 1.96 : 1, 0.306 mm2
    * - West head
      - x 0 to 75.168
      - SRAM column, then pool control, staging window, send register,
        arbiter, leaf writer and buffer control, APB block
+   * - North port band
+     - y 388.80 to 393.12
+     - buffers of the north lanes' node-fetch ports
    * - North row
-     - y 222.48 to 384.48
+     - y 226.80 to 388.80
      - lanes 00 to 07 from west to east, 82.944 x 162.000 each, 4.32 um
        channels
    * - Spine
-     - y 164.16 to 222.48
+     - y 168.48 to 226.80
      - network switches by lane column, texture registers and repeaters,
        reset and configuration distribution
    * - South row
-     - y 2.16 to 164.16
+     - y 6.48 to 168.48
      - lanes 08 to 15, mirrored about x (MX)
+   * - South port band
+     - y 2.16 to 6.48
+     - buffers of the south lanes' node-fetch ports
 
 The die width is the head (75.168 um) plus eight lanes (663.552 um), seven
 channels of 4.32 um and a margin of 4.32 um at the east edge, which gives
-773.28 um. The height is two lane rows, the spine and a margin of 2.16 um at
-the north and south edges, 2 x 162 + 58.32 + 2 x 2.16 = 386.64 um. The head's
+773.28 um. The height is two lane rows, the spine, a port band of 4.32 um
+(16 rows) at the north and south edges and a margin of 2.16 um beyond each
+band, 2 x 162 + 58.32 + 2 x (4.32 + 2.16) = 395.28 um. The head's
 75 um and the channels' 4 um are rounded up so that every lane sits on the
 0.432 um grid. Lane ``i`` of the north row spans x = 75.168 + 87.264i to
 158.112 + 87.264i, and lane ``i + 8`` lies directly south of it. The channels
@@ -916,7 +947,9 @@ stay well under the 12 um limit for plain channels.
 
 The south row is mirrored so that its node-fetch pins face south and its spine
 pins face north. The node-fetch pins of each lane lie on its outer edge,
-directly under the matching die pins.
+directly under the matching die pins. Each of these 2,720 die pins has a
+buffer in the port band between the die edge and the lane, so that the lane's
+own port cells never drive or load the die pin directly.
 
 Spine
 -----
@@ -1059,10 +1092,10 @@ setup time of the lane's port register.
 The spine-facing budget leaves the top 778 ps for a network and its wires. The
 refill network has to reach the far lanes (07 and 15) from the send register in
 the head within that time, through four switch stages and about 650 um of
-spine. The node-fetch ports of a lane connect straight to the die pins above
-them with no logic. They have 550 ps outside the lane and 500 ps outside the
-block, so the top's wire from the die pin to the lane pin gets the 50 ps
-between them. The lane's port budgets are checked against flat timing.
+spine. The node-fetch ports of a lane reach the die pins above them through
+one port buffer each in the port band. They have 550 ps outside the lane and
+500 ps outside the block, so the buffer and the top's wires from the die pin
+to the lane pin get the 50 ps between them. The lane's port budgets are checked against flat timing.
 
 Verification
 ============

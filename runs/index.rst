@@ -66,6 +66,33 @@ and are estimates.
      - 0 after detailed routing
      - 0 router violations
      - 773.28 x 386.64 um, 32,584 cells
+   * - 007
+     - rtu_lane
+     - whole sign-off, SIGNOFF PASS
+     - +13.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 61.5%, 43,201 cells
+   * - 008
+     - urmston_rtu
+     - port band, whole sign-off (static drop open)
+     - +36.6
+     - 0
+     - +9.5
+     - 25 at global route, 0 after detailed routing
+     - 0
+     - 773.28 x 395.28 um, 34,924 cells
+   * - 009
+     - both
+     - own checks on the routed data, flat timing
+     - +25.1
+     - 0
+     - +9.9
+     - n/a
+     - n/a
+     - 726,140 cells flat
 
 Records
 -------
@@ -76,3 +103,6 @@ Records
 * `004 Mutants and coverage <004-mutants-coverage.rst>`_
 * `005 First whole sign-off of the lane <005-lane-signoff.rst>`_
 * `006 First sign-off runs of the top <006-top-signoff.rst>`_
+* `007 Second whole sign-off of the lane <007-lane-signoff.rst>`_
+* `008 Port band and second whole sign-off of the top <008-top-signoff.rst>`_
+* `009 Own checks on the routed levels <009-own-checks-routed.rst>`_

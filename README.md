@@ -11,40 +11,50 @@ logic and four SRAM macros.
 
 ![Placed top level](doc/figures/urmston_rtu_placed.png)
 
-The picture shows the placed top (run 002, commit a98c5be): the SRAM column in the west head,
+The picture shows the placed top (commit ba91017): the SRAM column in the west head,
 lanes 00 to 07 in the north row, lanes 08 to 15 mirrored in the south row, and
-the spine between them.
+the spine between them. Narrow port bands along the north and south edges hold
+the buffers of the node fetch ports.
 
 ## Status
 
-The design is **not signed off**. Both levels are built at full size from
-synthesis to GDS by `make`; the lane's first whole sign-off run failed four
-checks and the top's first run is not complete (records 005 and 006 in
-`runs/`). The RTL is not frozen and the outline not fixed yet. Figures come
-from the commit or run named in each row.
+The lane `rtu_lane` is **signed off** (SIGNOFF PASS, record 007). The top
+`urmston_rtu`, and so the design, is **not signed off**: its whole run on the
+current layout passed every check but the static drop, which is 5.03% against
+the top's 2.0%, and its levels and record checks are still open (record 008).
+Both levels are built at full size from synthesis to GDS by `make`. The RTL is frozen at commit
+2df13c6, and the outline is fixed at 773.28 x 395.28 um (305,662 um2) with
+lanes of 82.944 x 162.000 um. Figures come from the run named in each row.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +17.9 ps, top +15.7 ps (lanes by their views; flat timing not run) | 005, 006 |
-| Hold at SS and FF, 10 ps uncertainty | met | lane +10.2 ps, top +8.6 ps at sign-off, both modes | 005, 006 |
+| Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (26 checks) | 007 |
+| Sign-off, top | SIGNOFF PASS | FAIL: static drop over its limit; levels and record open | 008 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +13.7 ps, top +36.6 ps (lanes by their views); flat +25.1 ps | 007, 008, 009 |
+| Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps, top +9.5 ps at sign-off, both modes; flat +9.9 ps | 007, 008, 009 |
 | Throughput while the pool holds rays | 8 box tests per cycle | 8.00 (raw 7.998; resolution 0.01) | 003 |
-| Refill bound | last beat by cycle 10 | asserted in every testbench run, never fired | bench |
-| Lane cells | about 25,000 (ceiling 50,000) | 37,693 synthesized, 43,025 routed (fill not counted) | 001, 005 |
-| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,197 synthesized, 32,584 routed | 002, 006 |
-| Lane utilization at the start | 58% | 58.3% placed, 61.3% routed | 002, 005 |
-| Outline | about 2:1 | 773.28 x 386.64 um (2.0) | 002 |
+| Refill bound | last beat by cycle 10 | asserted in every testbench and gate-level run, never fired | 007, 008 |
+| Lane cells | about 25,000 (ceiling 50,000) | 37,831 synthesized, 43,201 routed (fill not counted) | 007 |
+| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,135 synthesized, 34,924 routed | 008 |
+| Lane utilization at the start | 58% | 58.3% placed, 61.5% routed | 002, 007 |
+| Outline | about 2:1 | 773.28 x 395.28 um (1.96), fixed at RTL freeze | 008 |
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
-| SLVT share | at most 32% | lane 8.0%, top with lanes 8.2% of cells | 002 |
-| Static IR drop | top 2.0%, lane 1.0% | lane 0.76%; top not measured yet | 005 |
-| DRC and LVS | no class beyond a stock block's | lane clean; top LVS failed on a GDS being rewritten during the run, not rerun | 005, 006 |
-| Coverage | 90% lines and branches | top 99.6% and 99.0% | 004 |
-| Mutants | 85% of 30, 70% of 20 control | top 93% and 70%; lane 87% and 90% | 004, 005 |
+| SLVT share | at most 32% | lane 7.8%, top with lanes 8.5% of cells | 009 |
+| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; **top 5.03% (VDD), 4.77% (VSS), open** | 007, 008 |
+| DRC and LVS | no class beyond a stock block's | clean at both levels | 007, 008 |
+| Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% | 007, 008 |
+| Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 96.7% and 70% | 007, 008 |
+| Own checks on the routed data | pass, and fail on a bad input | scan shift, four-state reset, Vt share, clocks, flat timing all pass and fail as they must | 009 |
+
+The figures come from the layouts built at commit ba91017 and the sign-off
+runs of records 007 and 008.
 
 Open items, each with its figure, stand in `signoff/pending`. Weaknesses
 known from analysis: the lowest-lane-first grant can keep high-numbered lanes
 waiting while the pool runs short (throughput is unaffected, a ray's latency
-is not bounded), and the lane is about 1.5 times its cell estimate because
-setup and the box tester run at full rate.
+is not bounded), the lane is about 1.5 times its cell estimate because setup
+and the box tester run at full rate, and surviving mutants of the latest
+draws (records 007 and 008) have no targeted test yet.
 
 ## Layout of the repository
 
@@ -84,3 +94,5 @@ Other targets:
     make cases        # regenerate tests/cases from the model
     make checks       # own checks: scan shift, four-state reset, Vt share, clocks, flat timing
     make checks-bad   # each own check on a bad input, which it must fail
+    make signoff      # every level to GDS, the whole sign-off of each, then the own checks on the routed data
+    make picture      # the layout picture above, from the placed top
