@@ -41,12 +41,22 @@ if {![info exists lane_rows]} {
   define_pdn_grid -name lanes -macro -cells $lane_master -halo {0 0 0 0}
   add_pdn_connect -grid lanes -layers [list $stripe_layer M6]
 
-  # memories: stripes across their M4 straps
-  lassign $memory_stripe layer width spacing pitch offset
+  # memories: stripes across their M4 straps, each layer joined to the one below and the last to the straps above
   define_pdn_grid -name memories -macro -cells $memory_masters -halo [lrepeat 4 [expr {$macro_halo / 2}]]
-  add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
-  add_pdn_connect -grid memories -layers [list M4 $layer]
-  add_pdn_connect -grid memories -layers [list $layer M6]
+  set below M4
+  foreach {layer width spacing pitch offset} [concat $memory_stripes {{}}] {
+    set upper [expr {$layer eq "" ? [dict get {M5 M6 M6 M7 M7 M8} $below] : $layer}]
+    if {$layer ne ""} {
+      add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    }
+    # Space the V6 cuts as in the core grid.
+    if {$below eq "M6"} {
+      add_pdn_connect -grid memories -layers [list $below $upper] -cut_pitch {0.34 0.08}
+    } else {
+      add_pdn_connect -grid memories -layers [list $below $upper]
+    }
+    set below $upper
+  }
 }
 
 pdngen

@@ -64,14 +64,20 @@ set pin_min_tracks 2
 # power grid
 # Rails on M1 and M2 and M5 stripes where the top has cells, M6 straps across the die that also
 # meet the lanes' M5 pins, and M7, M8 and M9 over the die, M8 and M9 as the mesh with the supply
-# pins on M9. M5 stripes cross the memories' M4 straps at a closer pitch.
+# pins on M9. The SRAMs draw their current through their M4 straps, so the memory grid adds wide M5
+# stripes across them and M6 and M7 stripes at a quarter of the core straps' pitch. Fed through the
+# core straps alone, the leaf writer's SRAMs dropped 35 mV.
 set rail_width 0.018
 set stripe_layer M5
 set stripe_width 0.120
 set stripe_spacing 0.072
 set stripe_pitch 10.8
 set stripe_offset 2.7
-set memory_stripe {M5 0.120 0.072 5.4 1.0}
+set memory_stripes {
+  M5 0.312 0.096 2.7 1.0
+  M6 0.288 0.096 5.4 2.0
+  M7 0.544 0.192 5.4 2.0
+}
 set straps {
   M6 0.288 0.096 21.6 5.4
   M7 0.544 0.192 21.6 10.8
