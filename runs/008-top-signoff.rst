@@ -133,7 +133,8 @@ height, and the drop falls to under 9 mV 50 um further east. The lanes' own
 drop (0.54%, record 007) comes on top. The cause is not settled yet. The
 SRAMs are fed only through their M4 straps, the M5 stripes of the memory grid
 (5.4 um pitch) and the M6 straps (21.6 um pitch), while the bumps lie on the
-M9 straps 50.4 um apart, one column of them over the SRAMs.
+M9 straps 50.4 um apart, one column of them over the SRAMs. Record 010
+follows this up.
 
 Surviving mutants of the top's draw: ``rtu_config_sync.sv`` line 63 (all),
 and six control mutants in lanes 01, 03, 10, 13 and 14 (a stack count clear,

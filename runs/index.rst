@@ -93,6 +93,15 @@ and are estimates.
      - n/a
      - n/a
      - 726,140 cells flat
+   * - 010
+     - urmston_rtu
+     - denser memory grid, static drop alone
+     - +22.7 (flow)
+     - 0
+     - +8.7 (flow)
+     - 30 at global route, 0 after detailed routing
+     - 0 router violations
+     - VDD 1.34%, VSS 2.18% static drop
 
 Records
 -------
@@ -106,3 +115,4 @@ Records
 * `007 Second whole sign-off of the lane <007-lane-signoff.rst>`_
 * `008 Port band and second whole sign-off of the top <008-top-signoff.rst>`_
 * `009 Own checks on the routed levels <009-own-checks-routed.rst>`_
+* `010 Static drop at the top's SRAMs <010-top-static-drop.rst>`_

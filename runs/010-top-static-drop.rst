@@ -1,0 +1,70 @@
+010 Static drop at the top's SRAMs
+==================================
+
+Run 008 failed the top's static drop: 35.2 mV (5.03%) on VDD and 33.4 mV
+(4.77%) on VSS against 2.0%, worst at the two leaf writer SRAMs beside the
+spine, 25 mV at the two pool SRAMs, and 15.4 mV at the cells just east of the
+SRAM column.
+
+The check's current file shows the path. Each SRAM is fed only through its
+own M4 straps. Over the leaf writer bank of 16.72 x 42 um the grid had three
+M5 stripes of 0.12 um (5.4 um pitch), two M6 straps and one M7 strap of the
+core grid (21.6 um pitch), joined by six V5 and two V6 arrays. Up to 2.9 mA
+ran through a single V6 array and down a single M7 strap, and about 1 mA along
+each thin M5 stripe:
+
+.. code-block:: text
+
+   2.918 mA M6 (13.696,159.144) -> M7 (13.696,159.144)
+   2.269 mA M7 (13.696,159.144) -> M7 (13.696,167.78)
+   2.360 mA M5 (14.152,159.144) -> M6 (14.152,159.144)
+   0.978 mA M5 (14.152,158.4) -> M5 (14.152,159.144)
+
+The memory grid was changed in two steps, each judged by the ir check alone
+(``signoff run --only ir``) on a layout built from synthesis to GDS with the
+change. Both layouts routed with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory grid
+     - Worst drop, VDD
+     - Worst cell, VDD
+     - Flow's final setup, hold (FF)
+   * - M5 0.12 um at 5.4 um (run 008)
+     - 35.2 mV, 5.03%
+     - 15.4 mV
+     - +49.5 ps, +10.1 ps
+   * - M5 0.312 um at 2.7 um, M6 at 5.4 um
+     - 16.6 mV, 2.37%
+     - 9.7 mV
+     - +33.3 ps, +9.2 ps
+   * - as above, and M7 0.544 um at 5.4 um
+     - 9.4 mV, 1.34%
+     - 8.3 mV (in the spine at x = 320 um)
+     - +22.7 ps, +8.7 ps
+
+After the first step the largest currents ran along the M8 strap from the bump
+to the single M7 strap over the SRAMs (5.9 mA), so the second step added M7
+stripes over the memories. With both, the SRAMs are no longer the worst nodes
+by much, and the worst cells lie in the spine.
+
+The check on the second layout:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed
+     fail drop/VSS: 2.1797 % (at most 2), 15.3 mV at clkbuf_leaf_53_clk (38.016, 313.2)
+
+VDD now passes. VSS still misses, by 1.3 mV, at a clock leaf buffer in the
+head's north half, near the north pool SRAM and away from the leaf writer
+banks. Its cause was not looked into yet; the VSS current file of this run
+holds the paths.
+
+The flow change is committed. The two trial layouts were built at 8 and 12
+threads, and ``make`` builds at 8, so the committed flow's layout is not the
+one measured here. The top's whole sign-off on it has not run, and the static
+drop stays open in ``signoff/pending`` until it does. The wider memory grid
+took global-route headroom: after repair the top's global route overflowed on
+30 edges against 25, and its setup there read -13.8 ps against +8.3 ps before
+detailed routing recovered it.

@@ -40,14 +40,17 @@ lanes of 82.944 x 162.000 um. Figures come from the run named in each row.
 | Outline | about 2:1 | 773.28 x 395.28 um (1.96), fixed at RTL freeze | 008 |
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
 | SLVT share | at most 32% | lane 7.8%, top with lanes 8.5% of cells | 009 |
-| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; **top 5.03% (VDD), 4.77% (VSS), open** | 007, 008 |
+| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; **top 5.03% (VDD), 4.77% (VSS), open**; with the denser memory grid of commit 073dfa5, a trial layout gave VDD 1.34% and VSS 2.18% | 007, 008, 010 |
 | DRC and LVS | no class beyond a stock block's | clean at both levels | 007, 008 |
 | Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% | 007, 008 |
 | Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 96.7% and 70% | 007, 008 |
 | Own checks on the routed data | pass, and fail on a bad input | scan shift, four-state reset, Vt share, clocks, flat timing all pass and fail as they must | 009 |
 
 The figures come from the layouts built at commit ba91017 and the sign-off
-runs of records 007 and 008.
+runs of records 007 and 008. Commit 073dfa5 then changed the top's memory
+grid against its static drop. Only the drop was measured on that grid, on a
+trial layout (record 010), so the top's other figures still come from
+ba91017, and a whole run on the committed flow is the next step.
 
 Open items, each with its figure, stand in `signoff/pending`. Weaknesses
 known from analysis: the lowest-lane-first grant can keep high-numbered lanes
