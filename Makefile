@@ -15,7 +15,7 @@ help:
 	@echo "make ci           the checks that run on every landing"
 	@echo "make bench        the top-level testbench in Verilator"
 	@echo "make lane-flow    lane: synthesis to GDS, checks, views and equivalence"
-	@echo "make top-flow     top: synthesis to GDS and checks"
+	@echo "make top-flow     top: synthesis to GDS, checks and views"
 	@echo "make checks       own checks: scan shift, four-state reset, Vt share, clocks, flat timing"
 	@echo "make checks-bad   each own check on a bad input, which it must fail"
 	@echo "make signoff      every level to GDS, the whole sign-off of each, and the own checks"

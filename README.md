@@ -93,7 +93,7 @@ Other targets:
 
     make bench        # the top-level testbench in Verilator
     make lane-flow    # lane: synthesis to GDS, checks, views, equivalence
-    make top-flow     # top: synthesis to GDS and checks
+    make top-flow     # top: synthesis to GDS, checks and views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
     make cases        # regenerate tests/cases from the model
     make checks       # own checks: scan shift, four-state reset, Vt share, clocks, flat timing
     make checks-bad   # each own check on a bad input, which it must fail
