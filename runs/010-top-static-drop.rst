@@ -56,10 +56,20 @@ The check on the second layout:
    OPEN  ir           1 of 2 items passed
      fail drop/VSS: 2.1797 % (at most 2), 15.3 mV at clkbuf_leaf_53_clk (38.016, 313.2)
 
-VDD now passes. VSS still misses, by 1.3 mV, at a clock leaf buffer in the
-head's north half, near the north pool SRAM and away from the leaf writer
-banks. Its cause was not looked into yet; the VSS current file of this run
-holds the paths.
+VDD now passes. VSS still misses, by 1.3 mV, at a clock leaf buffer at the
+west end of a row just east of the north pool SRAM. Every cell over 10 mV
+lies in that one 25 um tile. The rows there start at x = 37.422 um, two
+microns of halo east of the SRAM's edge at 35.41 um, and the core grid's VSS
+stripe on M5 lies at 37.200 to 37.320 um, just west of the rails' ends, so
+the rails get no via there. The nearest VSS via is on the next stripe at
+48.0 um, 10.6 um along the rails. The VDD stripe, at 37.392 to 37.512 um,
+does overlap its rails.
+
+A halo of 1.6 um, which starts the rows west of that stripe, was tried as a
+third step. Its placement failed the flow's placement check (19,200 cells
+outside rows), so it was not taken further, and its drop was not measured.
+Aligning the core stripes or the row ends beside each SRAM is the next
+step.
 
 The flow change is committed. The two trial layouts were built at 8 and 12
 threads, and ``make`` builds at 8, so the committed flow's layout is not the
