@@ -22,8 +22,8 @@ The lane `rtu_lane` is **signed off** (SIGNOFF PASS, record 007). The top
 `urmston_rtu`, and so the design, is **not signed off**: its whole run on the
 current layout passed every check but the static drop, which is 5.03% against
 the top's 2.0%, and its levels and record checks are still open (record 008).
-Both levels are built at full size from synthesis to GDS by `make`. The RTL is frozen at commit
-2df13c6, and the outline is fixed at 773.28 x 395.28 um (305,662 um2) with
+Both levels are built at full size from synthesis to GDS by `make`. The
+RTL is frozen at commit 2df13c6, and the outline is fixed at 773.28 x 395.28 um (305,662 um2) with
 lanes of 82.944 x 162.000 um. Figures come from the run named in each row.
 
 | Target | Required | Measured | Run |
@@ -50,7 +50,9 @@ The figures come from the layouts built at commit ba91017 and the sign-off
 runs of records 007 and 008. Commit 073dfa5 then changed the top's memory
 grid against its static drop. Only the drop was measured on that grid, on a
 trial layout (record 010), so the top's other figures still come from
-ba91017, and a whole run on the committed flow is the next step.
+ba91017, and a whole run on the committed flow is the next step. `make
+signoff` has not been run end to end from a clean checkout; its steps ran one
+by one for records 007 to 009.
 
 Open items, each with its figure, stand in `signoff/pending`. Weaknesses
 known from analysis: the lowest-lane-first grant can keep high-numbered lanes
@@ -87,7 +89,7 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 the top, the lane's flow through placement with its checks (including the
 floorplan and scan check, and that check failing on broken inputs), the
 equivalence of the placed lane with its RTL, and `signoff run --early` on
-both levels. It takes about 40 minutes.
+both levels. It takes about 25 minutes.
 
 Other targets:
 
