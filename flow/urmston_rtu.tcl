@@ -72,7 +72,9 @@ set stripe_layer M5
 set stripe_width 0.120
 set stripe_spacing 0.072
 set stripe_pitch 10.8
-set stripe_offset 2.7
+# Start the stripes so that a VSS stripe meets the rails' ends east of the pool SRAMs, which are
+# otherwise fed 10.6 um along the rails.
+set stripe_offset 3.024
 set memory_stripes {
   M5 0.312 0.096 2.7 1.0
   M6 0.288 0.096 5.4 2.0
