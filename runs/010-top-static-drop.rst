@@ -65,16 +65,27 @@ the rails get no via there. The nearest VSS via is on the next stripe at
 48.0 um, 10.6 um along the rails. The VDD stripe, at 37.392 to 37.512 um,
 does overlap its rails.
 
-A halo of 1.6 um, which starts the rows west of that stripe, was tried as a
-third step. Its placement failed the flow's placement check (19,200 cells
-outside rows), so it was not taken further, and its drop was not measured.
-Aligning the core stripes or the row ends beside each SRAM is the next
-step.
+A halo of 1.6 um, which starts the rows west of that stripe, was tried
+first. Its placement failed the flow's placement check (19,200 cells outside
+rows), so it was not taken further, and its drop was not measured. The core
+M5 stripes were then started 0.324 um further east (offset 3.024 um), which
+puts the VSS stripe at 37.524 to 37.644 um, over the rails' ends. On that
+layout, built by ``make top-flow`` at 8 threads with the flow now committed,
+the check passed on both rails:
 
-The flow change is committed. The two trial layouts were built at 8 and 12
-threads, and ``make`` builds at 8, so the committed flow's layout is not the
-one measured here. The top's whole sign-off on it has not run, and the static
-drop stays open in ``signoff/pending`` until it does. The wider memory grid
+.. code-block:: text
+
+   drop/VDD pass 1.3447 % (at most 2), 9.41 mV at u_leaf_writer.u_bank1.u_macro (10.52, 174.528)
+   drop/VSS pass 1.336 % (at most 2), 9.35 mV at clkbuf_2_0_0_clk (303.588, 189.54)
+
+Its flow reports gave setup +33.2 ps at SS and hold +9.1 ps at FF after
+detailed routing, with no router violation.
+
+The first two trial layouts were built at 8 and 12 threads. The last one was
+built by ``make`` at its 8 threads from the committed flow. The top's whole
+sign-off on it has not run, and the static drop stays in ``signoff/pending``
+until it does (that row must go before the run, since the check now
+passes). The wider memory grid
 took global-route headroom: after repair the top's global route overflowed on
 30 edges against 25, and its setup there read -13.8 ps against +8.3 ps before
 detailed routing recovered it.

@@ -101,7 +101,7 @@ and are estimates.
      - +8.7 (flow)
      - 30 at global route, 0 after detailed routing
      - 0 router violations
-     - VDD 1.34%, VSS 2.18% static drop
+     - static drop VDD 1.34%, VSS 2.18%; with the stripe shift 1.34% on both
 
 Records
 -------

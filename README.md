@@ -29,7 +29,7 @@ lanes of 82.944 x 162.000 um. Figures come from the run named in each row.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (26 checks) | 007 |
-| Sign-off, top | SIGNOFF PASS | FAIL: static drop over its limit; levels and record open | 008 |
+| Sign-off, top | SIGNOFF PASS | FAIL: static drop over its limit (now fixed in the flow, record 010); levels and record open | 008 |
 | Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +13.7 ps, top +36.6 ps (lanes by their views); flat +25.1 ps | 007, 008, 009 |
 | Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps, top +9.5 ps at sign-off, both modes; flat +9.9 ps | 007, 008, 009 |
 | Throughput while the pool holds rays | 8 box tests per cycle | 8.00 (raw 7.998; resolution 0.01) | 003 |
@@ -40,17 +40,17 @@ lanes of 82.944 x 162.000 um. Figures come from the run named in each row.
 | Outline | about 2:1 | 773.28 x 395.28 um (1.96), fixed at RTL freeze | 008 |
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
 | SLVT share | at most 32% | lane 7.8%, top with lanes 8.5% of cells | 009 |
-| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; **top 5.03% (VDD), 4.77% (VSS), open**; with the denser memory grid of commit 073dfa5, a trial layout gave VDD 1.34% and VSS 2.18% | 007, 008, 010 |
+| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; **top 5.03% (VDD), 4.77% (VSS), open**; with the memory grid and stripe changes committed since, a layout built by make passes at 1.34% on both rails (drop check alone) | 007, 008, 010 |
 | DRC and LVS | no class beyond a stock block's | clean at both levels | 007, 008 |
 | Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% | 007, 008 |
 | Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 96.7% and 70% | 007, 008 |
 | Own checks on the routed data | pass, and fail on a bad input | scan shift, four-state reset, Vt share, clocks, flat timing all pass and fail as they must | 009 |
 
 The figures come from the layouts built at commit ba91017 and the sign-off
-runs of records 007 and 008. Commit 073dfa5 then changed the top's memory
-grid against its static drop. Only the drop was measured on that grid, on a
-trial layout (record 010), so the top's other figures still come from
-ba91017, and a whole run on the committed flow is the next step. `make
+runs of records 007 and 008. The top's memory grid and M5 stripe offset were
+then changed against its static drop. Only the drop was measured on that
+layout (record 010), so the top's other figures still come from ba91017, and
+a whole run on the committed flow is the next step. `make
 signoff` has not been run end to end from a clean checkout; its steps ran one
 by one for records 007 to 009.
 
