@@ -24,3 +24,8 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.033]
+
+# lane outline fixed at RTL freeze: 82.944 x 162.000 um, 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13437

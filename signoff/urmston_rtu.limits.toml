@@ -88,3 +88,8 @@ output_ns = [0.0, 3.0]
 [[goal]]
 figure = "bench_box_tests_per_cycle"
 min = 8.0
+
+# outline fixed at RTL freeze: 773.28 x 395.28 um (about 2:1), lanes at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 305663
