@@ -9,11 +9,12 @@ SIGNOFF_CORES ?= 8
 include flow/Makefile.inc
 include checks.mk
 
-.PHONY: help model-test cases unit-test lane-test refill-test bench ci-signoff ci-early ci
+.PHONY: help model-test cases unit-test lane-test refill-test bench throughput ci-signoff ci-early ci
 
 help:
 	@echo "make ci           the checks that run on every landing"
 	@echo "make bench        the top-level testbench in Verilator"
+	@echo "make throughput   the sustained workload with box tests counted at the lanes' testers"
 	@echo "make lane-flow    lane: synthesis to GDS, checks, views and equivalence"
 	@echo "make top-flow     top: synthesis to GDS, checks and views"
 	@echo "make checks       own checks: scan shift, four-state reset, Vt share, clocks, flat timing"
@@ -41,6 +42,10 @@ refill-test:
 bench:
 	tb/run.sh
 
+# box tests counted where the testers take them, held to eight a cycle
+throughput:
+	tests/throughput/run.sh
+
 # sign-off groups that need only the sources
 ci-signoff:
 	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -50,7 +55,7 @@ ci-early: lane-check top-synth
 	$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_CORES) --early build/rtu_lane/placed.def --out build/signoff/ci-early-lane
 	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --early build/urmston_rtu/synth.v --out build/signoff/ci-early-top
 
-ci: model-test ci-signoff flow-ci ci-early
+ci: model-test throughput ci-signoff flow-ci ci-early
 	@echo "ci: all steps passed"
 
 # every level from synthesis to GDS, the whole sign-off of each, then the own checks
@@ -58,7 +63,7 @@ ci: model-test ci-signoff flow-ci ci-early
 signoff: lane-flow top-flow
 	$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/rtu_lane
 	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --out build/signoff/urmston_rtu
-	$(MAKE) checks checks-bad CHECK_STAGE=final
+	$(MAKE) checks checks-bad throughput CHECK_STAGE=final
 
 # layout picture of the placed top for the README
 .PHONY: picture

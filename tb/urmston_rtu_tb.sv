@@ -433,6 +433,11 @@ module urmston_rtu_tb;
     end
   end
 
+`ifdef TESTER_PROBE
+  // own measurement runs only: box tests counted where the lanes' testers take them
+  `include "tester_probe.svh"
+`endif
+
   // progress, stall detection and throughput window
 
   longint cycle = 0;
@@ -440,6 +445,8 @@ module urmston_rtu_tb;
   int idle_cycles = 0;
   longint window_cycles = 0;
   longint window_beats = 0;
+  longint roots_fetched = 0;
+  logic throughput_window = 1'b0;
 
   always @(posedge clk) begin
     int beats;
@@ -455,21 +462,31 @@ module urmston_rtu_tb;
         progress = 1'b1;
         beats += int'(bank_child[lane]);
       end
-      if (node_req_valid[lane] === 1'b1 && node_req_ready[lane])
+      if (node_req_valid[lane] === 1'b1 && node_req_ready[lane]) begin
         progress = 1'b1;
+        if (node_req_addr[lane] - bank_base == case_root)
+          roots_fetched++;
+      end
     end
 
     if (first_ray_cycle < 0 && ray_in_valid && ray_in_ready === 1'b1)
       first_ray_cycle = cycle;
 
-    // Count child beats while the pool holds rays that no lane has taken yet. Lanes hold
-    // at most LANES * RAY_SLOTS rays and a few final records may still wait in the leaf
-    // buffer, so more rays in flight than that means rays are waiting in the pool. The
-    // first 256 cycles after the first ray fill the lanes and are left out.
-    if (measuring && first_ray_cycle >= 0 && cycle - first_ray_cycle >= 256 &&
-        accepted_count - finished_count >= LANES * RAY_SLOTS + LANES + 16) begin
+    // Throughput window: the cycles in which rays wait in the pool. A ray waits from its
+    // acceptance at the ray port until its lane asks for its root, so rays wait while the
+    // pool has accepted more rays than the lanes have asked roots for. Each child beat that
+    // a lane takes at its node port is one box test. The window also asks that the lanes
+    // may hold a full set of rays (roots asked for, less rays finished, at least
+    // LANES * RAY_SLOTS), which leaves out the first cycles of a run, in which rays pass
+    // through the pool on their way into empty slots.
+    throughput_window = measuring && longint'(accepted_count) > roots_fetched &&
+                        roots_fetched - longint'(finished_count) >= longint'(LANES * RAY_SLOTS);
+    if (throughput_window) begin
       window_cycles++;
       window_beats += longint'(beats);
+`ifdef TESTER_PROBE
+      count_tester_takes();
+`endif
     end
 
     // stop a run that makes no progress with work outstanding
@@ -698,13 +715,19 @@ module urmston_rtu_tb;
       figure = real'(window_beats) / real'(window_cycles);
       note($sformatf("%0d child beats in a window of %0d cycles (%0.4f a cycle)", window_beats, window_cycles, figure));
 
-      // Print two decimals only. The count at the port also holds the child beats still
-      // buffered in the lanes at the window edges, which moves it by up to a few hundredths.
-      $display("FIGURE box_tests_per_cycle %0.2f", figure);
+      $display("FIGURE box_tests_per_cycle %0.4f", figure);
 
-      // hold the sustained rate to the target within the figure's resolution
-      if (figure < 7.99)
-        report($sformatf("sustained rate %0.4f box tests per cycle, below the target of 8", figure));
+      // The testers take at most one child every two cycles each, LANES / 2 a cycle in
+      // all. The count at the ports differs from the testers' own count over the same
+      // window only by the child beats that the lanes hold untested at the window's edges,
+      // at most four children of one node in each slot. A port count below what that
+      // allows proves that the testers fell short of the target.
+      if (window_beats + longint'(LANES * RAY_SLOTS * 4) < longint'(LANES / 2) * window_cycles)
+        report($sformatf("sustained rate %0.4f box tests per cycle at the node ports, below the target of %0d by more than the lanes can hold",
+                         figure, LANES / 2));
+`ifdef TESTER_PROBE
+      check_tester_takes();
+`endif
     end
   endtask
 
@@ -929,6 +952,8 @@ module urmston_rtu_tb;
     void'($value$plusargs("case=%s", case_directory));
     load_case();
     void'($value$plusargs("rays=%d", ray_limit));
+    if ($value$plusargs("node_latency=%d", bank_latency_min))
+      bank_latency_max = bank_latency_min;
     if (ray_limit > 0 && ray_limit < case_rays)
       case_rays = ray_limit;
     ray_stop = case_rays;

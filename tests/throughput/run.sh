@@ -1,0 +1,65 @@
+#!/bin/sh
+# Own throughput run: the top-level testbench with the tester probe, which counts box
+# tests where the lanes' testers take them over the bench's throughput window and holds
+# them to eight a cycle. The second run lengthens the node latency, which must starve
+# the testers and fail.
+
+set -u
+cd "$(dirname "$0")/../.."
+
+build=build/throughput
+jobs=${JOBS:-2}
+mkdir -p $build
+
+packages="rtl/rtu_pkg.sv rtl/rtu_fp_pkg.sv"
+for file in rtl/*_pkg.sv; do
+  case " $packages " in
+    *" $file "*) ;;
+    *) packages="$packages $file" ;;
+  esac
+done
+sources=""
+for file in rtl/*.sv rtl/models/*.sv; do
+  case "$file" in
+    *_pkg.sv) ;;
+    *) sources="$sources $file" ;;
+  esac
+done
+
+echo "building the testbench with the tester probe in $build"
+if ! verilator --binary --timing --assert -Wno-fatal -j "$jobs" --top-module urmston_rtu_tb \
+    +define+TESTER_PROBE +incdir+tests/throughput \
+    -Mdir $build/obj -o urmston_rtu_tb $packages $sources tb/*.sv > $build/build.log 2>&1; then
+  tail -n 20 $build/build.log
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+
+failures=0
+
+# the sustained workload must pass, with the testers at eight box tests a cycle
+$build/obj/urmston_rtu_tb +test=workload +period_ns=1.111 > $build/workload.log 2>&1
+status=$?
+last=$(grep -v '^- ' $build/workload.log | tail -n 1)
+grep -h "FIGURE" $build/workload.log
+if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $build/workload.log &&
+   grep -q "FIGURE tester_box_tests_per_cycle" $build/workload.log; then
+  echo "PASS  workload"
+else
+  echo "FAIL  workload: $last"
+  failures=$((failures + 1))
+fi
+
+# bad input: node responses 40 cycles late starve the testers, which the probe must report
+$build/obj/urmston_rtu_tb +test=workload +node_latency=40 +period_ns=1.111 > $build/starved.log 2>&1
+last=$(grep -v '^- ' $build/starved.log | tail -n 1)
+grep -h "FIGURE" $build/starved.log
+if grep -q "testers took .* below the target" $build/starved.log && [ "$last" != "BENCH PASS" ]; then
+  echo "PASS  starved workload fails as it must"
+else
+  echo "FAIL  starved workload was not caught: $last"
+  failures=$((failures + 1))
+fi
+
+echo "$failures failed"
+[ $failures -eq 0 ]
