@@ -58,12 +58,37 @@ ci-early: lane-check top-synth
 ci: model-test throughput ci-signoff flow-ci ci-early
 	@echo "ci: all steps passed"
 
-# every level from synthesis to GDS, the whole sign-off of each, then the own checks
-.PHONY: signoff
-signoff: lane-flow top-flow
-	$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_CORES) --out build/signoff/rtu_lane
-	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --out build/signoff/urmston_rtu
-	$(MAKE) checks checks-bad throughput CHECK_STAGE=final
+# Every level from synthesis to GDS, the whole sign-off of each, and the own checks. The top's
+# flow runs beside the lane's sign-off, and the own checks beside the top's sign-off, because
+# only the top's sign-off needs the lane's verdict: run it as make -j 3 signoff. SIGNOFF_RECORD
+# = --record renews runs/signoff.csv from the run.
+SIGNOFF_RECORD ?=
+SIGNOFF_LANE_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 10
+SIGNOFF_LOG = build/signoff/steps.log
+
+# run a step and log its wall time
+# $(call timed_step,NAME,COMMAND)
+define timed_step
+	@mkdir -p build/signoff
+	@echo "$$(date -u +%FT%TZ) start $(1)" | tee -a $(SIGNOFF_LOG)
+	@started=$$(date +%s); status=0; $(2) || status=$$?; \
+	  echo "$$(date -u +%FT%TZ) end $(1): exit $$status after $$(( $$(date +%s) - started )) s" | tee -a $(SIGNOFF_LOG); \
+	  exit $$status
+endef
+
+.PHONY: signoff signoff-lane signoff-top signoff-checks
+signoff: signoff-lane signoff-top signoff-checks
+	@cat $(SIGNOFF_LOG)
+
+signoff-lane: lane-flow
+	$(call timed_step,lane sign-off,$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_RECORD) --out build/signoff/rtu_lane)
+
+signoff-top: signoff-lane top-flow
+	$(call timed_step,top sign-off,$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) --out build/signoff/urmston_rtu)
+
+signoff-checks: lane-flow top-flow
+	$(call timed_step,own checks,$(MAKE) checks checks-bad throughput CHECK_STAGE=final)
 
 # layout picture of the placed top for the README
 .PHONY: picture
