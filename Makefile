@@ -9,12 +9,14 @@ SIGNOFF_CORES ?= 8
 include flow/Makefile.inc
 include checks.mk
 
-.PHONY: help model-test cases unit-test lane-test refill-test bench throughput ci-signoff ci-early ci
+.PHONY: help model-test cases unit-test lane-test refill-test bench throughput feeds feeds-check feeds-check-bad \
+  ci-signoff ci-early ci
 
 help:
 	@echo "make ci           the checks that run on every landing"
 	@echo "make bench        the top-level testbench in Verilator"
 	@echo "make throughput   the sustained workload with box tests counted at the lanes' testers"
+	@echo "make feeds        the top's bump feed points for the static drop, from its grid settings"
 	@echo "make lane-flow    lane: synthesis to GDS, checks, views and equivalence"
 	@echo "make top-flow     top: synthesis to GDS, checks and views"
 	@echo "make checks       own checks: scan shift, four-state reset, Vt share, clocks, flat timing"
@@ -46,6 +48,26 @@ bench:
 throughput:
 	tests/throughput/run.sh
 
+# bump feed points of the top's static drop, from its grid settings
+FEEDS_SETTINGS := flow/urmston_rtu.tcl
+FEEDS_CONFIG := signoff/urmston_rtu.toml
+feeds_derive = tclsh scripts/bump_feeds.tcl $(FEEDS_SETTINGS) $(1) $(2)
+feeds_compare = ( $(call feeds_derive,$(1),$(2)) && diff -u $(1) $(2) \
+  || { echo "FAIL feeds: $(1) differs from the points that the grid gives (make feeds rewrites them)"; exit 1; } )
+
+feeds:
+	$(call feeds_derive,$(FEEDS_CONFIG))
+
+feeds-check:
+	@$(call feeds_compare,$(FEEDS_CONFIG),build/feeds/urmston_rtu.toml)
+	@echo "PASS feeds: $(FEEDS_CONFIG) holds the points that the grid gives"
+
+# a copy with the first feed point moved by hand
+feeds-check-bad:
+	@mkdir -p build/feeds/bad
+	@sed '0,/^  \["M9", /{/^  \["M9", /s/\]/1]/}' $(FEEDS_CONFIG) > build/feeds/bad/urmston_rtu.toml
+	$(call check_must_fail,feeds_bad,$(call feeds_compare,build/feeds/bad/urmston_rtu.toml,build/feeds/bad/derived.toml),FAIL feeds:)
+
 # sign-off groups that need only the sources
 ci-signoff:
 	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -55,8 +77,49 @@ ci-early: lane-check top-synth
 	$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_CORES) --early build/rtu_lane/placed.def --out build/signoff/ci-early-lane
 	$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_CORES) --early build/urmston_rtu/synth.v --out build/signoff/ci-early-top
 
-ci: model-test throughput ci-signoff flow-ci ci-early
-	@echo "ci: all steps passed"
+# CI in three groups side by side, each a make of its own at -j1 with its threads pinned: sign-off
+# at 4 jobs, the layout at 8 threads and the short tests at 2, so that together they take 14 of the
+# machine's 15 cores. Each step keeps its log, which is printed when the step fails.
+CI_LOGS = $(FLOW_BUILD_ROOT)/ci
+CI_SIGNOFF_CORES ?= 4
+CI_FLOW_THREADS ?= 8
+CI_TEST_JOBS ?= 2
+.PHONY: ci-function ci-layout ci-tests
+
+# $(call ci_step,NAME,TARGETS AND VARIABLES)
+define ci_step
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(1) started"
+	@start=$$(date +%s); \
+	if $(MAKE) -j1 --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; then \
+	  echo "ci: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "ci: $(1) failed after $$(( $$(date +%s) - start )) s, its log $(CI_LOGS)/$(1).log follows"; \
+	  sed 's/^/$(1): /' $(CI_LOGS)/$(1).log; \
+	  echo "ci: $(1) failed"; exit 1; \
+	fi
+endef
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@start=$$(date +%s); \
+	if $(MAKE) -j3 -k --no-print-directory ci-function ci-layout ci-tests; then \
+	  echo "ci: all steps passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "ci: failed after $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+ci-function:
+	$(call ci_step,ci-signoff,ci-signoff SIGNOFF_CORES=$(CI_SIGNOFF_CORES))
+
+ci-layout:
+	$(call ci_step,flow-ci,flow-ci FLOW_THREADS=$(CI_FLOW_THREADS))
+	$(call ci_step,ci-early,ci-early FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES))
+
+ci-tests:
+	$(call ci_step,model-test,model-test)
+	$(call ci_step,throughput,throughput JOBS=$(CI_TEST_JOBS))
+	$(call ci_step,feeds,feeds-check feeds-check-bad)
 
 # Every level from synthesis to GDS, the whole sign-off of each, and the own checks. The top's
 # flow runs beside the lane's sign-off, and the own checks beside the top's sign-off, because

@@ -26,7 +26,9 @@ set east_margin 4.32
 set core_margin 2.16
 set die_step_x 0.432
 set die_step_y 2.16
-set fixed_die {}
+# The outline was fixed at RTL freeze, and the lane abstract gives the same figures. The bump feed
+# points of the static drop check are derived from it and from the straps below.
+set fixed_die {773.28 395.28}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set macro_halo 2.0

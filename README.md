@@ -85,11 +85,17 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` on
+It runs the model's tests, the throughput run, the check of the top's bump feed
+points against its grid, `signoff run --only lock,design,bench,coverage,mutants` on
 the top, the lane's flow through placement with its checks (including the
 floorplan and scan check, and that check failing on broken inputs), the
 equivalence of the placed lane with its RTL, and `signoff run --early` on
-both levels. It takes about 25 minutes.
+both levels. The steps run in three groups side by side, with their threads
+fixed so that together they take 14 cores: sign-off at 4 jobs, the layout at
+8 threads, and the short tests at 2 (`CI_SIGNOFF_CORES`, `CI_FLOW_THREADS` and
+`CI_TEST_JOBS` change the split). Each step's log is kept in `build/ci/` and
+printed when the step fails. With the machine busy with other runs it took
+19 minutes (1,120 s), which the sign-off group sets.
 
 Other targets:
 
@@ -97,6 +103,7 @@ Other targets:
     make lane-flow    # lane: synthesis to GDS, checks, views, equivalence
     make top-flow     # top: synthesis to GDS, checks and views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
     make cases        # regenerate tests/cases from the model
+    make feeds        # the top's bump feed points for the static drop, from its grid settings
     make checks       # own checks: scan shift, four-state reset, Vt share, clocks, flat timing
     make checks-bad   # each own check on a bad input, which it must fail
     make signoff      # every level to GDS, the whole sign-off of each, then the own checks on the routed data
