@@ -116,3 +116,4 @@ Records
 * `008 Port band and second whole sign-off of the top <008-top-signoff.rst>`_
 * `009 Own checks on the routed levels <009-own-checks-routed.rst>`_
 * `010 Static drop at the top's SRAMs <010-top-static-drop.rst>`_
+* `011 Throughput counted at the testers <011-throughput-window.rst>`_
