@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/Makefile.inc
 include checks.mk
+include handoff.mk
 
 .PHONY: help model-test cases unit-test lane-test refill-test bench throughput feeds feeds-check feeds-check-bad \
   ci-signoff ci-early ci
@@ -21,6 +22,9 @@ help:
 	@echo "make top-flow     top: synthesis to GDS, checks and views"
 	@echo "make checks       own checks: scan shift, four-state reset, Vt share, clocks, flat timing"
 	@echo "make checks-bad   each own check on a bad input, which it must fail"
+	@echo "make handoff      hand-off views of both levels, with manifests, in build/handoff"
+	@echo "make handoff-timing      hand-off constraints timed against the project's"
+	@echo "make handoff-timing-bad  that check and the supply pin check on bad inputs"
 	@echo "make signoff      every level to GDS, the whole sign-off of each, and the own checks"
 
 # reference model and its cases

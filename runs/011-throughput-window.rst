@@ -1,5 +1,5 @@
 011 Throughput counted at the testers
-====================================
+=====================================
 
 The testbench of record 003 counted child beats at the node ports while more
 rays were in flight than the lanes can hold, printed the rate with two

@@ -102,6 +102,15 @@ and are estimates.
      - 30 at global route, 0 after detailed routing
      - 0 router violations
      - static drop VDD 1.34%, VSS 2.18%; with the stripe shift 1.34% on both
+   * - 012
+     - both
+     - hand-off views and constraints, OpenSTA on the delivered netlist and SPEF
+     - lane +11.30, top +37.32
+     - 0
+     - lane +9.90, top +9.15 (FF)
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -117,3 +126,4 @@ Records
 * `009 Own checks on the routed levels <009-own-checks-routed.rst>`_
 * `010 Static drop at the top's SRAMs <010-top-static-drop.rst>`_
 * `011 Throughput counted at the testers <011-throughput-window.rst>`_
+* `012 Hand-off constraints that stand alone <012-handoff-sdc.rst>`_

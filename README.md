@@ -106,5 +106,7 @@ Other targets:
     make feeds        # the top's bump feed points for the static drop, from its grid settings
     make checks       # own checks: scan shift, four-state reset, Vt share, clocks, flat timing
     make checks-bad   # each own check on a bad input, which it must fail
+    make handoff      # hand-off views of both levels with their manifests, in build/handoff
+    make handoff-timing  # hand-off SDC timed against the project's constraints, within 3 ps
     make signoff      # every level to GDS, the whole sign-off of each, then the own checks on the routed data
     make picture      # the layout picture above, from the placed top
