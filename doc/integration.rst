@@ -2,59 +2,320 @@
 Urmston-RTU integration notes
 =============================
 
-Urmston-RTU is a hard macro of 773.28 x 395.28 um that sits beside its shader
-core. It takes rays and returns leaf records on its west edge, fetches nodes
-from 16 node-cache banks along its north and south edges, and carries the
-texture unit's return bus from its west edge to its east edge. The ports,
-registers and formats are given in the interface description, and the
-behaviour in the specification.
+Urmston-RTU is a hard macro of 773.28 x 395.28 um, and you place one copy
+beside each shader core. It takes rays and returns leaf records on its west
+edge, fetches nodes from 16 node-cache banks along its north and south edges,
+and carries the texture unit's return bus from its west edge to its east edge.
+The ports, registers and formats are given in the interface description, and
+the behaviour behind them in the specification.
 
-Clocks and resets
-=================
+The lane ``rtu_lane`` is signed off. The top ``urmston_rtu`` is not signed off
+yet. Its last whole sign-off run (run 008) passed every check of the design
+but the static drop, which a later layout passes (run 010), and a whole run on
+that layout is still to come. The figures below name the run that measured
+them.
+
+Hand-off views
+==============
+
+``make handoff`` gathers the views of each level from its routed database
+into ``build/handoff/LEVEL/``, where ``LEVEL`` is ``urmston_rtu`` or
+``rtu_lane``. Each folder holds a ``MANIFEST.rst``, written by
+``scripts/handoff_manifest.py``, that names the commit, the run or stage and
+the corner or mode of every file. The table lists the top's files. The lane's
+are named alike, with ``rtu_lane`` in place of ``urmston_rtu``, and are the
+views that the top consumed. You place only ``urmston_rtu``, and the lane's
+views serve its hierarchy and flat timing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 60
+   :widths: 14 28 58
+
+   * - View
+     - File
+     - How it is made
+   * - GDS
+     - ``urmston_rtu.gds``
+     - The final DEF merged with the cells' GDS, and at the top with the
+       lanes' GDS. The SRAMs are empty cells, because the kit ships no layout
+       for them, so you must merge their layout into the chip's GDS yourself.
+   * - LEF
+     - ``urmston_rtu.lef``
+     - Abstract of the routed database with signal pins on the edges and
+       obstructions over every layer in use (M1 to M9). The top's supply pins
+       are its M8 and M9 straps (``flow/abstract.tcl``), the lane's its M5
+       stripes.
+   * - Liberty
+     - ``urmston_rtu_SS.lib``, ``urmston_rtu_TT.lib``, ``urmston_rtu_FF.lib``
+     - Timing models from the final database and its extracted parasitics,
+       one corner per session, from the ``func`` constraints without the
+       port driver. Use SS for setup and FF for hold.
+   * - Netlist
+     - ``urmston_rtu.v``
+     - Verilog of the final database without fill cells, with the scan
+       chains stitched. The top's netlist instantiates ``rtu_lane``, whose
+       netlist is in the lane's folder.
+   * - SPEF
+     - ``urmston_rtu.spef``
+     - Parasitics extracted from the final database.
+   * - SDC
+     - ``urmston_rtu.func.SS.sdc``, ``urmston_rtu.func.FF.sdc``,
+       ``urmston_rtu.scan_shift.SS.sdc``, ``urmston_rtu.scan_shift.FF.sdc``
+     - Plain SDC for each mode and corner, written by
+       ``scripts/handoff_sdc.tcl`` from the project's constraints on the
+       routed clock tree.
+   * - Database
+     - ``urmston_rtu.odb``
+     - The routed and filled database (``final.odb``).
+   * - Manifest
+     - ``MANIFEST.rst``
+     - The list of the files above with their sources, commit and checksums.
+
+The project's own constraints count each port budget from the mean arrival of
+the clock at the block's registers, through a helper of the sign-off
+installation. The hand-off SDC does not need it. Every port delay in it is
+resolved to a number in ps against the routed clock tree, so each file holds
+for its corner only. Time setup with the SS file and hold with the FF file.
+``make handoff-timing`` times each level in fresh sessions on the delivered
+netlist, SPEF and SDC, and fails when setup or hold slack differs from that of
+the project's constraints by more than 3 ps (record 012).
+
+Placement and pins
+==================
+
+The outline is fixed at 773.28 x 395.28 um. The block routes on every layer up
+to M9, so nothing of the chip may be routed over it. The node-cache banks must
+sit against the north and south edges, opposite their node-fetch pins, so that
+their paths fit the 500 ps that the block leaves outside. The shader core's
+ray and leaf interfaces and the APB bus belong on the west side, and the
+texture unit's bus enters on the west edge and leaves on the east edge.
+
+Positions are in um from the block's lower-left corner, and every pin lies on
+the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 30 50
+
+   * - Edge
+     - Layer
+     - Along the edge
+     - Pins
+   * - west
+     - M6
+     - y 354.0 to 392.1
+     - APB port (``apb_*``)
+   * - west
+     - M6
+     - y 227.8 to 352.3
+     - ray port (``ray_in_*``)
+   * - west
+     - M6
+     - y 169.5 to 170.0
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+   * - west
+     - M6
+     - y 170.2 to 220.1
+     - ``tex_in_data``, ``tex_in_tag``, ``tex_in_valid``
+   * - west
+     - M6
+     - y 220.3 to 225.8
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - west
+     - M6
+     - y 3.2 to 167.5
+     - leaf port (``leaf_out_*``)
+   * - east
+     - M4
+     - y 169.5 to 225.8
+     - ``tex_out_data``, ``tex_out_tag``, ``tex_out_valid``
+   * - north
+     - M5
+     - x 76.2 to 767.9
+     - ``node00_*`` to ``node07_*``
+   * - south
+     - M5
+     - x 76.2 to 767.9
+     - ``node08_*`` to ``node15_*``
+
+Each node group lies over its own lane, which spans x = 75.168 + 87.264i to
+158.112 + 87.264i for lane ``i`` of the north row. Lane ``i + 8`` lies
+directly south of lane ``i``, so the groups ``nodeNN_*`` and
+``node(NN+8)_*`` share their x positions. Every node pin has a buffer in the
+block's port band right behind it.
+
+Port timing
+===========
+
+The block was closed to the budgets below. Each is the time outside the block,
+counted from the clock edge at the mean arrival of the clock at the block's
+registers. The chip must therefore deliver the clock to the registers at the
+other end of each path at that same arrival (the latency in section Clocks).
+Every input is driven by ``BUFx4_ASAP7_75t_L``, every output sees 10 fF, and
+the minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Held by
+   * - ``ray_in_*``, ``leaf_out_*``
+     - clk
+     - 445 ps
+     - 555 ps
+     - SDC and limits
+   * - ``nodeNN_*``
+     - clk
+     - 500 ps
+     - 500 ps
+     - SDC and limits
+   * - ``apb_*``
+     - pclk
+     - 2.0 ns
+     - 2.0 ns
+     - SDC and limits
+   * - ``tex_in_*``, ``tex_out_*``
+     - clk
+     - 610 ps
+     - 610 ps
+     - SDC and limits
+   * - ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+     - clk
+     - 556 ps
+     - 556 ps
+     - SDC and limits, as 50% of the period
+   * - ``scan_in[10]``, ``scan_out[10]``
+     - pclk
+     - 2.5 ns
+     - 2.5 ns
+     - SDC and limits, as 50% of the period
+   * - every port in ``scan_shift``
+     - 10 ns
+     - 3.0 ns
+     - 3.0 ns
+     - SDC and limits
+
+The constraints and the sign-off limits agree on every budget in the table.
+The texture bus crosses in exactly two register stages, which the
+constraints cannot hold. The RTL fixes the two stages and the testbench's
+texture checker compares each output with the transfer sent two cycles
+earlier. ``rst_n`` and ``presetn`` are asynchronous. Inside the block each
+reaches only its synchronizer, within one period of its clock.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
 
    * - Pin
-     - Clock
+     - Frequency
      - Requirement
    * - ``clk``
      - 900 MHz
      - must run while ``rst_n`` is asserted
-   * - ``rst_n``
-     - asserted asynchronously
-     - low for at least 4 ``clk`` cycles
    * - ``pclk``
      - 200 MHz
      - asynchronous to ``clk``, must run while ``presetn`` is asserted
-   * - ``presetn``
-     - asserted asynchronously
-     - low for at least 4 ``pclk`` cycles
 
-All flops in the block have a synchronous reset or none. The reset pins are
-synchronized inside, so a reset takes effect only while its clock runs. The
-outputs on ``clk`` reach their reset levels within about five clk edges after
-``rst_n`` falls at the pin.
+In ``scan_shift`` both clocks run at 100 MHz. ``clk`` feeds a tree inside the
+block that reaches the top's registers and the clock pins of the 16 lanes,
+each of which has its own tree. ``pclk`` reaches only the APB block.
 
-The node-cache banks must be reset by the same ``rst_n`` as the block. A
-response to a request made before a reset must never arrive after it, because
-the slot that made the request can reuse the tag at once.
+The table gives the clock figures at TT as the runs measured them. Later runs
+replace them here. The sign-off figures of the top count its own registers
+only, and those of run 009 include the top's tree down to the lanes' clock
+pins.
 
-A clk reset clears the ray pool and the leaf buffer. Rays accepted before it are
-lost with their records, and ray IDs restart at 0. The producer of rays and the
-triangle units should be reset with the block, or discard what they hold for
-it. A reset of ``presetn`` alone returns the APB registers to their reset
-values, and software must write ``ROOT``, ``NODE_BASE`` and ``POOL_WATERMARK``
-again before it sends rays that rely on them.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-Software should write ``ROOT`` and ``NODE_BASE`` while no rays are in the
-block, and send the next ray only after the crossing time that the
-specification gives in section Configuration and status crossing. A value
-written while rays are in flight applies only once the pool is empty.
+   * - Figure
+     - Top
+     - Lane
+     - Run
+   * - ``clk`` latency
+     - 518 ps
+     - 228 ps
+     - 008, 007
+   * - ``clk`` skew
+     - 45.9 ps
+     - 21.7 ps
+     - 008, 007
+   * - ``clk`` skew at the port registers (limit 55.6 ps)
+     - 31.6 ps
+     - 10.0 ps
+     - 008, 007
+   * - clock-pin slew
+     - 37.9 ps
+     - 37.7 ps
+     - 008, 007
+   * - ``clk`` insertion, shortest to longest
+     - 258.1 to 562.7 ps
+     - 199.7 to 264.6 ps
+     - 009
+   * - ``pclk`` insertion, shortest to longest
+     - 120.4 to 146.9 ps
+     -
+     - 009
 
-Scan ports and modes
-====================
+These figures come from the layout of runs 007 to 009. Run 010 changed the
+top's power grid afterwards, and its clock figures have not been measured
+again.
+
+Resets
+======
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
+active low, may be asserted asynchronously and are synchronized inside. A
+reset takes effect only while its clock runs, and it must be held at the pin
+for at least 4 cycles of its clock. The node-cache banks must be reset by the
+same ``rst_n`` as the block, because a slot can reuse a tag at once after the
+reset, so a response to a request made before it must never arrive after it.
+
+Bring the block up in this order:
+
+1. Start ``clk`` and ``pclk``.
+2. Assert ``rst_n``, together with the node-cache banks, and ``presetn``. Hold
+   each for at least 4 cycles of its clock.
+3. Release both. Their order is free.
+4. Once ``apb_pready`` is high, write ``ROOT``, ``NODE_BASE`` and
+   ``POOL_WATERMARK``.
+5. Let the ray producer send rays only after ``ray_in_ready`` is high and at
+   least 12 pclk cycles have passed since both the last of these writes and
+   the release of ``rst_n``.
+
+Step 5 matters because ``ray_in_ready`` rises as soon as the clk side holds
+any copy of the configuration, and the first copy after a reset can hold the
+reset values (``ROOT`` and ``NODE_BASE`` 0).
+
+A reset of the clk domain alone clears the ray pool, the lanes and the leaf
+buffer. Rays accepted before it are lost with their records, ray IDs restart
+at 0, and a texture transfer still inside the block is lost. The APB
+registers keep their values and the clk side loads them again through the
+crossing, so you need not write them again. The ray producer and the triangle
+units must be reset with the block, or discard what they hold for it.
+
+A reset of the pclk domain alone returns the APB registers to their reset
+values and sends those values to the clk side. Rays in flight finish with the
+configuration they started with, and new rays use the reset values once the
+pool is empty. You must write ``ROOT``, ``NODE_BASE`` and ``POOL_WATERMARK``
+again before you send rays that rely on them.
+
+Write ``ROOT`` and ``NODE_BASE`` while no rays are in the block. A value
+written while rays are in flight applies only once the pool is empty. The
+specification gives the crossing times in section Configuration and status
+crossing, and the interface description gives the outcome of every race with
+a reset in section Where requests meet.
+
+Scan
+====
 
 .. list-table::
    :header-rows: 1
@@ -73,37 +334,46 @@ Scan ports and modes
      - 1
      - ``clk`` and ``pclk`` at 100 MHz
 
-In ``scan_shift`` the reset synchronizers pass the reset pins straight through,
-and the clock gates are held open by ``scan_en``. Hold ``rst_n`` and
-``presetn`` high while you shift. Chains never mix clocks.
+Every flop is a scan flop, and chains never mix clocks. In ``scan_shift`` the
+reset synchronizers pass the reset pins straight through and ``scan_en``
+holds every clock gate open. Hold ``rst_n`` and ``presetn`` high while you
+shift.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 15 60
+   :widths: 16 10 12 62
 
    * - Chain
      - Clock
+     - Flops
      - Contents
-   * - ``scan_in[0]`` to ``scan_in[3]``
+   * - 0 to 3
      - ``clk``
-     - chain ``k`` of lanes 00 to 07, joined in lane order, then one top
-       flop next to the west edge (23,233 flops)
-   * - ``scan_in[4]`` to ``scan_in[7]``
+     - 23,233
+     - chain ``k`` of lanes 00 to 07 in lane order, then one top flop next to
+       the west edge
+   * - 4 to 7
      - ``clk``
-     - chain ``k - 4`` of lanes 08 to 15, joined in lane order, then one top
-       flop next to the west edge (23,233 flops)
-   * - ``scan_in[8]``, ``scan_in[9]``
+     - 23,233
+     - chain ``k - 4`` of lanes 08 to 15 in lane order, then one top flop next
+       to the west edge
+   * - 8, 9
      - ``clk``
+     - 2,259
      - the other top flops on ``clk``
-   * - ``scan_in[10]``
+   * - 10
      - ``pclk``
-     - the 223 top flops on ``pclk``
+     - 223
+     - the top flops on ``pclk``
 
-Chain ``k`` ends on ``scan_out[k]``, and all scan outputs leave from the west
-edge. Each lane chain holds 2,904 flops. No chain ends on the first stage of a
-synchronizer, and ``scan_en`` reaches every scan flop and clock gate through a
-buffer tree. The chains are stitched in the layout, so the RTL ties
-``scan_out`` to 0. Use the netlist or the hand-off views for scan.
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and all scan ports
+are on the west edge. Each lane has four chains of 2,904 flops, stitched from
+its ``scan_in`` on the south edge back to its ``scan_out``. A row chain takes
+23,233 shift cycles, about 232 us at 100 MHz. No chain ends on the first stage
+of a synchronizer, and ``scan_en`` reaches every scan flop and clock gate
+through a buffer tree. The chains are stitched in the layout, and the RTL ties
+``scan_out`` to 0, so use the netlist for scan. Run 009 shifted 128 bits
+through every chain of the routed netlists of both levels.
 
 Macros
 ======
@@ -139,88 +409,119 @@ The macros sit in one column at the west edge, pool bank 0 to the north, the
 two leaf banks in the middle and pool bank 1 to the south. They are placed in
 MY, so that their pins, all on one edge on M4, face east.
 
-Hand-off views
-==============
+Power
+=====
 
-The Makefile builds all views from a clean checkout with the installed tools.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Content
-   * - GDS
-     - top with the 16 lanes and the macros merged
-   * - LEF
-     - abstract of ``urmston_rtu`` with pins, blockages on M1 to M9 and supply
-       pins on M8 and M9
-   * - Liberty
-     - timing model of ``urmston_rtu``, SS for setup and FF for hold
-   * - Netlist
-     - Verilog of the top and the lane, scan stitched
-   * - SPEF
-     - extracted parasitics of the top and the lane
-   * - SDC
-     - constraints for ``func`` and ``scan_shift``
-   * - Databases
-     - routed databases of the lane and the top
-
-.. hand-off status pending first complete flow run
-
-Floorplan interface
-===================
-
-The outline is 773.28 x 395.28 um (1.96 : 1), fixed at RTL freeze.
+The block has one supply pair, ``VDD`` and ``VSS``, with no power domains. Its
+supply pins in the hand-off LEF are its M9 straps, which run north to south
+over the whole height, and its M8 straps, which run east to west. You connect
+the chip's grid to them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 16 14 16 54
 
-   * - Edge
-     - Pins
-   * - west
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, test ports, ray port, leaf
-       port, APB port, ``tex_in_*``
-   * - east
-     - ``tex_out_*``
-   * - north
-     - ``node00_*`` to ``node07_*``, each group above its lane, lanes from
-       west to east
-   * - south
-     - ``node08_*`` to ``node15_*``, each group below its lane, lanes from
-       west to east
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - row
+     - rails along the standard-cell rows
+   * - M5
+     - 0.120
+     - 10.8
+     - stripes over the top's cells, and the lane's supply pins
+   * - M6
+     - 0.288
+     - 21.6
+     - straps across the die that meet the lanes' M5 pins
+   * - M7
+     - 0.544
+     - 21.6
+     - straps
+   * - M8
+     - 1.600
+     - 50.4
+     - mesh, east to west
+   * - M9
+     - 1.600
+     - 50.4
+     - mesh, north to south, the block's supply pins
+   * - M5, M6, M7 over the SRAMs
+     - 0.312, 0.288, 0.544
+     - 2.7, 5.4, 5.4
+     - memory grid, which feeds the SRAMs' M4 straps
 
-The block uses all routing layers up to M9, so nothing of the chip may be
-routed over it. The node-cache banks should sit against the north and south
-edges, opposite their node-fetch pins, so that their paths fit the 500 ps that
-the block leaves outside.
+The pitch is that of a ``VDD`` and ``VSS`` pair. The 15 ``VDD`` straps on M9
+have their west edges at x = 16.56 + 50.4n um and the 16 ``VSS`` straps at
+x = 13.96 + 50.4n um, and each runs from y = 2.15 to 393.13 um. The static
+drop was analysed with the block fed at every crossing of an M9 strap with an
+M8 strap of the same net, 50.4 um apart both ways. Your grid must feed the
+block at least as densely for the figures below to hold.
 
-Power and IR drop
-=================
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. The drop in the chip's grid above the block's M9 pins comes
+on top and must be budgeted at the chip level.
 
-The block's static IR-drop limit is 3% per rail, measured from the points where
-the chip's grid connects to the block's M8 and M9 mesh. Inside the block it is
-split as 2.0% for the top and 1.0% for the lane. The drop in the chip's grid
-comes on top of this and must be budgeted at the chip level. The analysis takes
-6 mW for each ``fakeram7_256x256`` and 2 mW for each ``fakeram_256x64``.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 36 18
 
-.. block power pending sustained workload activity and first routed run
+   * - Level
+     - Limit
+     - Measured
+     - Run
+   * - ``urmston_rtu``
+     - 2.0%
+     - 1.34% on ``VDD``, 1.34% on ``VSS``
+     - 010
+   * - ``rtu_lane``
+     - 1.0%
+     - 0.54%
+     - 007
 
-Known risks
-===========
+The drop analysis takes 6 mW for each ``fakeram7_256x256`` and 2 mW for each
+``fakeram_256x64``. The top's figure of run 010 comes from a check of the drop
+alone on a layout built by the committed flow.
 
-* Both networks span a full row of lanes and share the spine's M6 and M7 with
-  the texture bus and its flops.
-* The 10-cycle refill bound leaves no cycle for pipelining the refill network
-  or the arbiter loop. The refill network must reach the far lanes, about
-  650 um from the head, in the 778 ps that the lane leaves the top.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power on the sustained workload
+     - Corner
+     - Measured
+     - Run
+   * - ``urmston_rtu``
+     - TT
+     - 34.7 mW
+     - 008
+   * - ``rtu_lane``, one lane
+     - TT
+     - 10.46 mW
+     - 007
+
+The activity comes from the testbench's sustained workload at 900 MHz. The
+records do not state whether the top's figure counts its 16 lanes. Until a
+run reports the block's total, budget the top's figure plus 16 lanes, about
+202 mW at TT, which is high if the lanes are already counted. The SRAM power
+rests on typical-only views, so these figures are estimates.
+
+Known weaknesses
+================
+
 * The arbiter grants the lowest-numbered lanes first. While the pool runs
   short of rays, a high-numbered lane can wait without bound, so the latency
   of a single ray is not bounded. Throughput is not affected.
-* The SRAM figures rest on typical-only views and are estimates.
-* The lane came out at 37,693 cells after synthesis, about 1.5 times the
-  planned 25,000, and the block at about 673,000 placed cells against the
-  planned 419,000. The outline is sized from these figures.
-* The throughput target equals the testers' peak and holds only under the
-  conditions that the specification states with it.
+* The lane is about 1.5 times its cell estimate of 25,000 (37,831 cells after
+  synthesis in run 007), because node setup and the box tester run at full
+  rate. The outline is sized from the synthesized lane.
+* Surviving mutants of the latest draws (runs 007 and 008) have no targeted
+  test yet. At the top the prover for equivalent survivors was stopped by a
+  lack of memory, so the top's survivors are neither proved equivalent nor
+  killed.
+* Both networks span a full row of lanes and share the spine's M6 and M7 with
+  the texture bus and its flops. The 10-cycle refill bound leaves no cycle for
+  pipelining the refill network or the arbiter loop.

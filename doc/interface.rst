@@ -80,27 +80,39 @@ Clocks, resets and test
    * - ``scan_en``
      - in
      - 1
-     - clk, pclk
+     - clk
      - 556 ps (50%)
      - scan shift enable and test enable of the clock gates
    * - ``test_mode``
      - in
      - 1
-     - clk, pclk
+     - clk
      - 556 ps (50%)
      - bypasses the reset synchronizers
-   * - ``scan_in``
+   * - ``scan_in[9:0]``
      - in
-     - 11
-     - per chain
+     - 10
+     - clk
      - 556 ps (50%)
-     - scan chain inputs
-   * - ``scan_out``
+     - inputs of the chains on ``clk``
+   * - ``scan_in[10]``
+     - in
+     - 1
+     - pclk
+     - 2.5 ns (50%)
+     - input of the chain on ``pclk``
+   * - ``scan_out[9:0]``
      - out
-     - 11
-     - per chain
+     - 10
+     - clk
      - 556 ps (50%)
-     - scan chain outputs
+     - outputs of the chains on ``clk``
+   * - ``scan_out[10]``
+     - out
+     - 1
+     - pclk
+     - 2.5 ns (50%)
+     - output of the chain on ``pclk``
 
 Both ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in ``scan_shift``.
 
@@ -361,7 +373,9 @@ outstanding per slot, so a tag is used again only after the last beat of its
 response. The bank answers each request with the header beat followed by as
 many child beats as the header gives. The beats of one response are contiguous
 (no beat of another tag comes between them), although ``nodeNN_rsp_valid`` may
-drop between them. Responses to different tags may return in any order. The
+drop between them. The lane reads ``nodeNN_rsp_tag`` on the header beat only
+and gives the child beats that follow to the same slot, so the child beats must
+carry the header's tag. Responses to different tags may return in any order. The
 bank must not send a beat for a tag that has no outstanding request.
 
 APB registers
@@ -427,8 +441,9 @@ Addresses are byte addresses on ``apb_paddr`` and are decoded on all 12 bits.
      -
      - 17
      - 1
-     - configuration pending (``ROOT`` or ``NODE_BASE`` received but not yet
-       applied, or no configuration received since the last clk reset)
+     - configuration pending (``ROOT`` or ``NODE_BASE`` received on the clk
+       side but not yet applied, or no configuration applied since the last
+       clk reset)
    * -
      -
      -
@@ -456,8 +471,11 @@ value held in the APB register, which can differ from the copy in use on the
 clk side.
 ``STATUS`` returns the last snapshot received from the clk side. Its reset
 column gives the reset snapshot, which it reads after ``presetn`` until the
-first real snapshot arrives. The timing of the crossing is given in the
-specification, section Configuration and status crossing.
+first real snapshot arrives. Bit 17 shows a write only once the clk side holds
+it, so a read of ``STATUS`` is sure to reflect a write to ``ROOT`` or
+``NODE_BASE`` from 36 pclk cycles after the write's access phase (12 cycles for the crossing
+and a snapshot up to 24 cycles old). The timing of the crossing is given in
+the specification, section Configuration and status crossing.
 
 Formats
 =======
@@ -616,7 +634,8 @@ All ports of ``rtu_lane`` are on ``clk``. Each output is driven by a flop in
 the lane, and each input is captured by a flop in the lane. Only
 ``node_req_ready`` and ``leaf_taken`` pass through a little logic first, as
 enables of the registers they control. Spine-facing ports have 778 ps (70% of
-the period) outside the lane, and node-fetch ports 550 ps.
+the period) outside the lane, node-fetch ports 550 ps and test ports 556 ps
+(50%). In ``scan_shift`` every lane port has 3.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -644,25 +663,25 @@ the period) outside the lane, and node-fetch ports 550 ps.
      - in
      - 1
      - clk
-     - 778 ps
+     - 556 ps (50%)
      - scan shift enable
    * - ``test_mode``
      - in
      - 1
      - clk
-     - 778 ps
-     - test mode
+     - 556 ps (50%)
+     - test mode, not used inside the lane
    * - ``scan_in``
      - in
      - 4
      - clk
-     - 778 ps
+     - 556 ps (50%)
      - chain inputs, stitched in the layout
    * - ``scan_out``
      - out
      - 4
      - clk
-     - 778 ps
+     - 556 ps (50%)
      - chain outputs, stitched in the layout
    * - ``refill_valid``
      - in
@@ -880,6 +899,17 @@ resource, or states that their order is free.
        holds it and the pool is empty. Rays accepted before that cycle use the
        old value, and rays accepted in or after it the new one. While the pool
        stays busy the write stays pending and ``STATUS`` bit 17 shows it.
+   * - ``ROOT`` and ``NODE_BASE``
+     - a second write while the first is pending
+     - The later value replaces the pending one, and the value held when the
+       pool empties is applied. A value replaced while still pending never
+       reaches the lanes.
+   * - ``ROOT`` and ``NODE_BASE``
+     - both written, one after the other
+     - Each travels in the first transfer that starts after its write, so the
+       two can reach the clk side in different transfers. If the pool is
+       empty in between, rays accepted then use the new value of one register
+       with the old value of the other. Write both while no rays are sent.
    * - ``POOL_WATERMARK``
      - write while rays are offered
      - The clk side applies the new value when it captures it. The order
@@ -897,7 +927,10 @@ resource, or states that their order is free.
        whose access phase meets the reset waits while ``apb_pready`` is low
        and is written when it rises, so no write is answered without being
        written. If a write was taken into a transfer before the reset, the
-       clk side can receive it and then the reset values.
+       clk side can receive it and then the reset values. An access with its
+       setup or access phase in a cycle in which ``apb_pready`` is low is
+       answered with ``apb_pslverr`` low, even at an address that would return
+       an error, because the reset clears the error flop.
    * - APB registers
      - write during ``rst_n`` alone
      - The write completes, and the clk side takes it with its first copy

@@ -21,7 +21,10 @@ Normal operation
 
 Before you send rays, you write the root node offset (``ROOT``) and the base
 address of the node memory (``NODE_BASE``) over APB. The block raises
-``ray_in_ready`` once it holds this configuration.
+``ray_in_ready`` once its clk side holds a copy of the configuration, which
+after a reset can still be the reset values. Send the first ray only once the
+crossing time that section Configuration and status crossing gives has passed
+since your last write.
 
 You then send one ray per transfer on the ray port. The block stores the ray in
 the pool and gives it the pool entry index as its ray ID. IDs are handed out in
@@ -1035,8 +1038,7 @@ Each lane has four chains of 2,904 flops. The top has 11 chains:
 
 No chain ends on the first stage of a synchronizer. A row chain holds
 8 x 2,904 + 1 = 23,233 flops, so at the 100 MHz shift clock one load takes
-about 232 us. The chain map is given in the integration notes, section Scan
-ports and modes.
+about 232 us. The chain map is given in the integration notes, section Scan.
 
 Power
 =====
