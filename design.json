@@ -95,7 +95,8 @@
       "+test=drain",
       "+test=burst",
       "+test=fpspecial",
-      "+test=texture"
+      "+test=texture",
+      "+test=nan_tmax"
     ]
   },
   "spec": "doc/specification.rst",

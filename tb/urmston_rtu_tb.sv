@@ -433,6 +433,21 @@ module urmston_rtu_tb;
     end
   end
 
+  // slot tags seen at each node port
+  logic [7:0] tags_seen [LANES];
+
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (node_req_valid[lane] === 1'b1 && node_req_ready[lane] && !$isunknown(node_req_tag[lane]))
+        tags_seen[lane][node_req_tag[lane]] <= 1'b1;
+    end
+  end
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++)
+      tags_seen[lane] = '0;
+  end
+
 `ifdef TESTER_PROBE
   // own measurement runs only: box tests counted where the lanes' testers take them
   `include "tester_probe.svh"
@@ -706,6 +721,7 @@ module urmston_rtu_tb;
 
   task automatic run_workload();
     real figure;
+    int short_lanes;
     measuring = 1'b1;
     run_rays(ray_stop);
     measuring = 1'b0;
@@ -729,6 +745,19 @@ module urmston_rtu_tb;
       check_tester_takes();
 `endif
     end
+
+    // With the pool full every lane must have filled all its slots at some point, and each
+    // slot shows as its own tag at the node port.
+    short_lanes = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tags_seen[lane] != 8'((1 << RAY_SLOTS) - 1)) begin
+        report($sformatf("node%02d used slot tags %08b, expected all %0d slots with the pool full",
+                         lane, tags_seen[lane], RAY_SLOTS));
+        short_lanes++;
+      end
+    end
+    if (short_lanes == 0)
+      note($sformatf("every lane used all %0d slot tags", RAY_SLOTS));
   endtask
 
   task automatic run_clk_reset();
@@ -777,6 +806,45 @@ module urmston_rtu_tb;
     run_rays(case_rays);
     if (lost_count == 0)
       report("the clk reset lost no ray");
+    run_clk_reset_in_apb_reset();
+  endtask
+
+  // Reset clk while the pclk logic is held in reset. No configuration transfer can start
+  // then, so the clk side captures nothing and ray_in_ready must stay low until presetn
+  // rises and the register reset values arrive.
+  task automatic run_clk_reset_in_apb_reset();
+    int ready_cycles;
+    texture_quiet <= 1'b1;
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (4) @(negedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clk(12);
+    @(negedge clk);
+    rst_n = 1'b1;
+    note("rst_n pulsed with presetn held low");
+
+    // watch ray_in_ready with presetn still low
+    ready_cycles = 0;
+    repeat (80) begin
+      @(posedge clk);
+      if (ray_in_ready !== 1'b0)
+        ready_cycles++;
+    end
+    if (ready_cycles > 0)
+      report($sformatf("ray_in_ready high in %0d of 80 cycles after a clk reset with presetn low", ready_cycles));
+    else
+      note("ray_in_ready stayed low while presetn held the configuration back");
+
+    // release presetn and load the configuration again
+    @(negedge pclk);
+    presetn = 1'b1;
+    note("presetn released");
+    check_registers();
+    configure(case_root, bank_base);
+    texture_quiet <= 1'b0;
+    wait_clk(200);
   endtask
 
   task automatic run_apb_reset();
@@ -943,6 +1011,10 @@ module urmston_rtu_tb;
         case_name = "final";
       end
       "final", "fpspecial", "overflow": begin
+      end
+      "nan_tmax": begin
+        ray_gap_percent = 0;
+        leaf_ready_percent = 100;
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

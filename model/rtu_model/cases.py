@@ -329,6 +329,39 @@ def key_ray(rng, y, third):
     return make_ray(origin, direction, tmin, tmax)
 
 
+# A ray that overflows before its first leaf ends with its last exit equal to
+# its walk tmin. These rays carry a tmin with the low fraction bits set, so that
+# the strict compare of the restart test sees every one of them.
+
+EQUAL_EXIT_RAYS = 40
+EQUAL_EXIT_TMIN = 0x3E80007F
+
+
+# Double drops. A chain node whose nearest hit is the next chain node pushes
+# its other hits as one pair, so once the stack is full every chain level drops
+# two entries at once. The first level pushes three or two, which puts the
+# first double drop at an even or an odd bottom pointer, and the chain then
+# steps the pointer by two. Every dropped entry starts past the exit of the
+# walk's only leaf, so the restart keeps the sticky flag clear, and the final
+# record's bit 0 rests on both entries of every pair being read.
+
+DOUBLE_DROP_RAYS = 40
+DOUBLE_DROP_BANDS = (4, 5)
+
+
+def double_drop_tree(band, first_pushes, empty):
+    top = grid_node(2.0 * band)
+    chain = top
+    for level in range(10 - first_pushes):
+        pushes = first_pushes if level == 0 else 2
+        for index in range(pushes):
+            add_node(chain, slab(0.25 + level / 8 + index / 16, 3), empty)
+        chain = add_node(chain, slab(0, 0.0625))
+
+    add_leaf(chain, slab(0, 0.125), 0x005000 + band)
+    return top
+
+
 def overflow_scene(keys=True):
     """Overflow scene; without keys it is the scene of the first rays alone."""
     leaves = iter(range(0x001000, 0x002000))
@@ -343,7 +376,16 @@ def overflow_scene(keys=True):
     for band, (tree, end) in enumerate(zip(trees, (5, 8, 3, 15))):
         height = 4.0 if keys and band == 2 else 1.0
         add_node(root, slab(0, end, y=(0.0, height), z=(2 * band, 2 * band + 1)), tree)
-    return scenes.build_memory(root, 0x100, 0x00010000)
+
+    # add the double-drop chains beside the four bands
+    top = grid_node()
+    add_node(top, slab(0, 15, y=(0.0, 4.0), z=(0.0, 8.0)), root)
+    empty = grid_node()
+    add_leaf(empty, slab(0, 1, y=(2.0, 3.0)), 0x005000)
+    for band, first_pushes in zip(DOUBLE_DROP_BANDS, (3, 2)):
+        chain = double_drop_tree(band, first_pushes, empty)
+        add_node(top, slab(0, 3, z=(2 * band, 2 * band + 1)), chain)
+    return scenes.build_memory(top, 0x100, 0x00010000)
 
 
 def overflow_case():
@@ -374,6 +416,18 @@ def overflow_case():
         kinds.append("key")
         parities.append(key_pads(paired, third) % 2)
 
+    # append rays that end on a last exit equal to their tmin
+    equal_rng = random.Random(3005)
+    for _ in range(EQUAL_EXIT_RAYS):
+        rays.append(banded_ray(equal_rng, 1, tmin=EQUAL_EXIT_TMIN))
+        kinds.append("equal_exit")
+
+    # append the double-drop rays, two of each chain in turn
+    double_rng = random.Random(3006)
+    for index in range(DOUBLE_DROP_RAYS):
+        rays.append(banded_ray(double_rng, DOUBLE_DROP_BANDS[(index // 2) % 2]))
+        kinds.append("double_drop")
+
     case = Case("overflow", memory, rays, "stack overflow, restart and the sticky flag")
     case.kinds = kinds
     case.key_parities = parities
@@ -395,12 +449,15 @@ def check_overflow(case):
         elif kind == "r1_at_face":
             assert result.overflows == [True] and flag == 1, kind
             assert len(set(leaves)) == len(leaves), kind
-        elif kind == "no_leaf":
+        elif kind in ("no_leaf", "equal_exit"):
             assert result.overflows == [True] and flag == 1 and not leaves, kind
         elif kind == "sticky":
             assert result.overflows == [True, False] and result.sticky and flag == 1, kind
         elif kind == "restart":
             assert result.overflows == [True, False] and not result.sticky and flag == 0, kind
+        elif kind == "double_drop":
+            assert result.overflows == [True, False] and not result.sticky and flag == 0, kind
+            assert len(leaves) == 1 and len(result.drops) >= 8, kind
 
     # the keys leave the first rays' records as they were
     first_key = case.kinds.index("key")
@@ -641,6 +698,41 @@ def check_burst(case):
         assert result.nodes == 1 and len(result.records) == 1
 
 
+# NaN ray ends
+
+NAN_PATTERNS = [0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFFFFFFF]
+
+
+def nan_tmax_case():
+    rng = random.Random(8008)
+    root = grid_node()
+    add_leaf(root, slab(1, 2), 0x000401)
+    inner = add_node(root, slab(3, 5))
+    add_leaf(inner, slab(3, 4), 0x000402)
+    add_leaf(inner, slab(4, 5), 0x000403)
+    add_leaf(root, slab(6, 8), 0x000404)
+    memory = scenes.build_memory(root, 0x11, 0x00200000)
+
+    # every lane must see rays whose boxes all lie ahead with a NaN tmax
+    rays = []
+    for index in range(256):
+        origin = (rng.uniform(0.0, 0.5), rng.uniform(0.2, 0.8), rng.uniform(0.2, 0.8))
+        direction = (1.0, rng.uniform(-1, 1) / 512, rng.uniform(-1, 1) / 512)
+        if index % 4 == 3:
+            rays.append(make_ray(origin, direction))
+        else:
+            rays.append(make_ray(origin, direction, 0.0, NAN_PATTERNS[index % len(NAN_PATTERNS)]))
+    return Case("nan_tmax", memory, rays, "rays with a NaN tmax in front of boxes they would hit")
+
+
+def check_nan_tmax(case):
+    for ray, result in zip(case.rays, case.results):
+        if fp32.is_nan(ray.tmax):
+            assert len(result.records) == 1 and result.box_tests > 0
+        else:
+            assert len(result.records) == 5
+
+
 CASES = [
     ("workload", workload_case, check_workload),
     ("random", random_case, check_random),
@@ -649,6 +741,7 @@ CASES = [
     ("fpspecial", fpspecial_case, check_fpspecial),
     ("drain", drain_case, check_drain),
     ("burst", burst_case, check_burst),
+    ("nan_tmax", nan_tmax_case, check_nan_tmax),
 ]
 
 
