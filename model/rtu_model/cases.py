@@ -573,6 +573,7 @@ def fpspecial_case():
         node.p = tuple(p)
         node.e = tuple(e)
     top, corner = rounding.extend(root)
+    infinite_node(top)
     memory = scenes.build_memory(top, 0x3, 0xFFFFFFF8)
 
     rays = []
@@ -605,11 +606,47 @@ def fpspecial_case():
 
     # append rays that turn on the rounding of one plane
     probes = rounding.probes(corner, ROUNDING_ROUNDS, 5006)
-    case = Case("fpspecial", memory, rays + [probe.ray for probe in probes],
+    case = Case("fpspecial", memory, rays + [probe.ray for probe in probes] + infinite_rays(),
                 "special FP32 values, and planes whose rounding decides the records")
     case.special_rays = len(rays)
     case.probes = probes
+    case.infinite_leaves = [leaf for _, _, leaf in INFINITE_LEAVES]
     return case
+
+
+# Node with an infinite x origin
+
+INFINITE_BOX = ((250, 140, 10), (255, 160, 38))
+INFINITE_LEAVES = [((8, 0, 0), (40, 10, 26), 0x600001), ((16, 10, 0), (60, 20, 26), 0x600002)]
+
+
+def infinite_node(top):
+    """Put a node with p_x = +inf first under the top, beside the scene and the corner.
+
+    A ray from x = +inf with NaN y and z origins and a finite x direction hits
+    every box of the top at one infinity, so the new node must come first or
+    the stack drops it. Its own x planes are then NaN, because +inf - +inf is
+    NaN, and its leaves are hit at tmin.
+    """
+    step = 2.0 ** (top.e[0] - 127)
+    p = (fp32.POSITIVE_INFINITY,
+         float_bits(scenes.bits_float(top.p[1]) + INFINITE_BOX[0][1] * step),
+         float_bits(scenes.bits_float(top.p[2]) + INFINITE_BOX[0][2] * step))
+    node = scenes.NodeSpec(p, top.e)
+    for qlo, qhi, leaf in INFINITE_LEAVES:
+        node.add_leaf(qlo, qhi, leaf)
+    top.add_node(INFINITE_BOX[0], INFINITE_BOX[1], node)
+    top.children.insert(0, top.children.pop())
+    return node
+
+
+def infinite_rays():
+    rays = []
+    for direction_x, tmin in ((0xBF800000, 0x00000000), (0xC0400000, 0x00000000),
+                              (0x3F800000, 0xFF800000), (0x40400000, 0xFF800000)):
+        rays.append(traverse.Ray((0x7F800000, 0x7FC00000, 0x7FC00000),
+                                 (direction_x, 0x3F800000, 0x3F800000), tmin, 0x7F800000))
+    return rays
 
 
 def check_fpspecial(case):
@@ -620,12 +657,18 @@ def check_fpspecial(case):
 
     # the scene's own root, under the added one, gives the same records
     _, children = case.memory.node(case.memory.root)
-    scene = traverse.NodeMemory(case.memory.beats, case.memory.node_base, children[0].ref)
+    scene_ref = next(child.ref for child in children if child.qhi == (128, 128, 128))
+    scene = traverse.NodeMemory(case.memory.beats, case.memory.node_base, scene_ref)
     for index in range(special):
         alone = traverse.traverse(scene, case.rays[index], index % traverse.POOL_ENTRIES)
         assert alone.records == case.results[index].records, "ray %d changed" % index
 
     rounding.check(case.memory, case.probes, case.results[special:], special)
+
+    # rays from x = +inf reach the leaves of the infinite node
+    for result in case.results[special + len(case.probes):]:
+        assert any(leaf_of(record) in case.infinite_leaves
+                   for record in result.records)
 
 
 # Heavy leaf traffic
