@@ -157,10 +157,14 @@ signoff-top: signoff-lane top-flow
 signoff-checks: lane-flow top-flow
 	$(call timed_step,own checks,$(MAKE) checks checks-bad throughput CHECK_STAGE=final)
 
-# layout picture of the placed top for the README
+# layout pictures of the top for the README: placed, and routed with its upper layers
 .PHONY: picture
-picture: doc/figures/urmston_rtu_placed.png
+picture: doc/figures/urmston_rtu_placed.png doc/figures/urmston_rtu_routed.png
 doc/figures/urmston_rtu_placed.png: build/urmston_rtu/placed.def scripts/layout_picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=urmston_rtu PICTURE_DEF=$< PICTURE_OUT=$@ \
 	  openroad -exit -no_init scripts/layout_picture.tcl > build/urmston_rtu/logs/picture.log 2>&1
+doc/figures/urmston_rtu_routed.png: build/urmston_rtu/final.def scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEVEL=urmston_rtu PICTURE_DEF=$< PICTURE_OUT=$@ PICTURE_LAYERS="M6 M7 M8 M9" \
+	  openroad -exit -no_init scripts/layout_picture.tcl > build/urmston_rtu/logs/picture_routed.log 2>&1

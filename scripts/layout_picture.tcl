@@ -15,8 +15,14 @@ if {$level eq "urmston_rtu"} {
 }
 read_def $def
 
-# draw placement only, no routing or grid
+# draw placement only, or with the routing of the upper layers once routed
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Nets/*" visible false
+if {[info exists ::env(PICTURE_LAYERS)]} {
+  gui::set_display_controls "Nets/*" visible true
+  foreach layer $::env(PICTURE_LAYERS) {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
 save_image -resolution 1.0 $out
