@@ -127,3 +127,4 @@ Records
 * `010 Static drop at the top's SRAMs <010-top-static-drop.rst>`_
 * `011 Throughput counted at the testers <011-throughput-window.rst>`_
 * `012 Hand-off constraints that stand alone <012-handoff-sdc.rst>`_
+* `013 Surviving mutants of the lane's and the top's draws <013-mutant-kills.rst>`_
