@@ -1,5 +1,5 @@
 013 Surviving mutants of the lane's and the top's draws
-======================================================
+=======================================================
 
 Record 007 left five survivors in the lane's draw (one of them two mutants on
 one line), and record 008 left seven in the top's, whose control score sat
