@@ -7,7 +7,8 @@ requirements and the plan. They worked concrete cases through it and reported
 each fault that they could show with a failing case (R1 to R9). A second
 reading of the revised plan worked five more cases through it on paper,
 without running anything (S1 to S5). The plan was fixed after each reading,
-and the specification holds the fixes.
+and the specification holds the fixes. A reading of the landed work found
+four more faults in its tests and scripts (C1, C2, C4 and C5), listed last.
 
 Each finding names the testbench run, assertion or run record that covers it.
 
@@ -174,3 +175,35 @@ Each finding names the testbench run, assertion or run record that covers it.
      - rst_apb run (``presetn`` alone in mid-traffic with a ray and an APB
        access in the first cycle after the reset), APB crossing unit bench
        (``presetn`` alone in the middle of a transfer)
+   * - C1
+     - The bench counted child beats at the node ports and accepted 7.99, so
+       the raw 7.998 read as the target of eight box tests a cycle.
+     - medium
+     - The window is the cycles in which rays wait in the pool, seen at the
+       ports, and the figure has four decimals. An own run counts the tests
+       at the testers and holds them to exactly eight a cycle. The port
+       count differs only by the children held at the window's edges.
+     - run record 011, throughput run (``make throughput``) and its starved
+       run, which must fail
+   * - C2
+     - Twelve mutants of the lane's and the top's draws survived with no
+       targeted test, and the top's control score sat at its bar.
+     - medium
+     - Directed cases and port checks kill seven of them; five are argued
+       equivalent at the ports.
+     - run record 013: nan_tmax run, slot tag and clk-reset checks, overflow
+       and fpspecial cases
+   * - C4
+     - CI took 25 to 28 minutes against its aim of 20.
+     - low
+     - CI runs its sign-off, layout and test groups side by side at pinned
+       thread counts, with every earlier check kept.
+     - ``make ci`` timing in the README
+   * - C5
+     - The static-drop feed points of the top were 744 typed coordinates that
+       follow the grid's strap pitch and offsets, so a grid change could
+       leave them behind.
+     - low
+     - ``scripts/bump_feeds.tcl`` derives them from the grid settings, and
+       CI fails when the configuration differs.
+     - ``make feeds-check`` and its bad input in CI
