@@ -102,11 +102,34 @@ abstract as the views step writes it, which has its supply pins on M9 alone.
 ``flow/abstract.tcl`` writes the hand-off abstract with the M8 stripes added as
 pins, without saving the database (8 pins each for VDD and VSS).
 
+On the signed-off layout
+------------------------
+
+The views were gathered again from the databases that ``make signoff`` built
+at commit 89c48ff (record 014), in a checkout of that commit with this
+record's scripts added, so each manifest names the commit as
+``89c48ffd386a...+local-changes``. ``make handoff-timing`` gave the same table
+to the hundredth of a picosecond, every difference 0.00 ps, and
+``make handoff-timing-bad`` failed as it must on each of its three inputs:
+
+.. code-block:: text
+
+   PASS handoff timing rtu_lane: 4 cases within 3 ps of the project's constraints
+   PASS handoff timing urmston_rtu: 4 cases within 3 ps of the project's constraints
+   PASS handoff_timing_bad: fails as it must
+   PASS handoff_standalone_bad: fails as it must
+   PASS supply_pins_bad: fails as it must
+
+The layouts of 8f15dff and 89c48ff are the same, as the flow of both commits
+is.
+
 Not checked
 -----------
 
 * The comparison is between two sessions of OpenSTA, not against the
-  sign-off command's own figures on this build. No sign-off run was made.
+  sign-off command's own figures. Those of record 014 for the lane, +13.7 ps
+  setup at SS and +9.7 ps hold at FF in func, lie 2.4 ps and 0.2 ps from the
+  sessions here (+11.30 and +9.90 ps). The difference was not analysed.
 * Only worst setup and hold slack per mode and corner are compared, not every
   path. A port delay off on a path far from the worst is not seen.
 * No TT constraints are written. The TT Liberty is delivered.
