@@ -141,5 +141,23 @@ Not done
 
 * The equivalence arguments rest on reading the RTL. No proof ran.
 * The whole sign-off runs of record 014 ran at commit 89c48ff, before these
-  tests. Its mutant checks judge the earlier bench. The mutant check of the
-  top on this bench runs in CI on every landing.
+  tests, so their mutant checks judged the earlier bench. The lane's mutant
+  check was not rerun on the new bench as a whole.
+
+The top's mutant check on the new bench (commit 8df759a, ``signoff run
+signoff/urmston_rtu.toml --only lock,design,bench,coverage,mutants``, as CI
+runs it) caught all 30 mutants over all modules and 15 of 20 control mutants
+(was 28 of 30 and 14 of 20). Its five survivors are exactly the five argued
+equivalent above:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 895 s
+           note: survivors were not tried for equivalence: yosys exited with -9: ...
+           note: survivor 92 (control): rtl/rtu_lane_stack.sv:188: 'count_q[s] <= 4'd0' stuck at 0, ...
+           note: survivor 94 (control): rtl/rtu_fp_sub.sv:154: ... valid_align stuck at 1 ...
+           note: survivor 96 (control): rtl/rtu_node_setup.sv:122: ... valid_difference stuck at 1 ...
+           note: survivor 100 (control): rtl/rtu_plane_unit.sv:112: ... in_load stuck at 1 ...
+           note: survivor 102 (control): rtl/rtu_lane.sv:75: u_lane01.node_rsp_valid stuck at 1 ...
+
+Coverage on the new bench is 99.6% of lines and 99.0% of branches.
