@@ -227,10 +227,12 @@ In ``scan_shift`` both clocks run at 100 MHz. ``clk`` feeds a tree inside the
 block that reaches the top's registers and the clock pins of the 16 lanes,
 each of which has its own tree. ``pclk`` reaches only the APB block.
 
-The table gives the clock figures at TT as the runs measured them. Later runs
-replace them here. The sign-off figures of the top count its own registers
-only, and those of run 009 include the top's tree down to the lanes' clock
-pins.
+The table gives the clock figures that the sign-off runs measured, counting
+each level's own registers only: the lane's from its signed-off run (014) and
+the top's from run 008, on the layout before the grid change of run 010. The
+top's run of 014 had not reported them when this was written.
+The insertion ranges come from the own clock check of run 014, which reads the
+top's tree down to the lanes' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -243,31 +245,27 @@ pins.
    * - ``clk`` latency
      - 518 ps
      - 228 ps
-     - 008, 007
+     - 008, 014
    * - ``clk`` skew
      - 45.9 ps
      - 21.7 ps
-     - 008, 007
+     - 008, 014
    * - ``clk`` skew at the port registers (limit 55.6 ps)
      - 31.6 ps
      - 10.0 ps
-     - 008, 007
+     - 008, 014
    * - clock-pin slew
      - 37.9 ps
      - 37.7 ps
-     - 008, 007
+     - 008, 014
    * - ``clk`` insertion, shortest to longest
-     - 258.1 to 562.7 ps
+     - 284.7 to 598.7 ps
      - 199.7 to 264.6 ps
-     - 009
+     - 014
    * - ``pclk`` insertion, shortest to longest
-     - 120.4 to 146.9 ps
+     - 128.5 to 157.7 ps
      -
-     - 009
-
-These figures come from the layout of runs 007 to 009. Run 010 changed the
-top's power grid afterwards, and its clock figures have not been measured
-again.
+     - 014
 
 Resets
 ======
@@ -475,16 +473,19 @@ on top and must be budgeted at the chip level.
      - Run
    * - ``urmston_rtu``
      - 2.0%
-     - 1.34% on ``VDD``, 1.34% on ``VSS``
-     - 010
+     - not met: 8.95% on ``VDD`` at the lanes' terminals, 1.5% at the top's
+       own cells (solver's log of run 014)
+     - 014
    * - ``rtu_lane``
      - 1.0%
      - 0.54%
-     - 007
+     - 014
 
-The drop analysis takes 6 mW for each ``fakeram7_256x256`` and 2 mW for each
-``fakeram_256x64``. The top's figure of run 010 comes from a check of the drop
-alone on a layout built by the committed flow.
+The drop analysis takes 6 mW for each ``fakeram7_256x256``, 2 mW for each
+``fakeram_256x64`` and 10.46 mW for each lane, the power of the lane's own
+run. Run 010 gave 1.34% on both rails for the top, but counted no lane power.
+The top's grid into the lanes' M5 pins does not yet carry the lanes' current
+within the limit, so treat the top's grid figures above as provisional.
 
 .. list-table::
    :header-rows: 1
@@ -494,20 +495,18 @@ alone on a layout built by the committed flow.
      - Corner
      - Measured
      - Run
-   * - ``urmston_rtu``
+   * - ``urmston_rtu``, its own cells and SRAMs
      - TT
      - 34.7 mW
      - 008
    * - ``rtu_lane``, one lane
      - TT
      - 10.46 mW
-     - 007
+     - 014
 
 The activity comes from the testbench's sustained workload at 900 MHz. The
-records do not state whether the top's figure counts its 16 lanes. Until a
-run reports the block's total, budget the top's figure plus 16 lanes, about
-202 mW at TT, which is high if the lanes are already counted. The SRAM power
-rests on typical-only views, so these figures are estimates.
+block draws about 202 mW at TT in all: the top's own figure plus 16 lanes.
+The SRAM power rests on typical-only views, so these figures are estimates.
 
 Known weaknesses
 ================
@@ -518,10 +517,12 @@ Known weaknesses
 * The lane is about 1.5 times its cell estimate of 25,000 (37,831 cells after
   synthesis in run 007), because node setup and the box tester run at full
   rate. The outline is sized from the synthesized lane.
-* Surviving mutants of the latest draws (runs 007 and 008) have no targeted
-  test yet. At the top the prover for equivalent survivors was stopped by a
-  lack of memory, so the top's survivors are neither proved equivalent nor
-  killed.
+* Five surviving mutants of the sign-off draws are equivalent only by
+  argument (run 013). The prover for equivalent survivors was stopped by a
+  lack of memory.
+* The top's static drop is over its limit once the lanes' power is counted,
+  and the sign-off router check finds slivers in its routing that the flow's
+  router does not report (run 014). Neither is fixed yet.
 * Both networks span a full row of lanes and share the spine's M6 and M7 with
   the texture bus and its flops. The 10-cycle refill bound leaves no cycle for
   pipelining the refill network or the arbiter loop.

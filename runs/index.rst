@@ -111,6 +111,24 @@ and are estimates.
      - n/a
      - n/a
      - n/a
+   * - 014
+     - rtu_lane
+     - make signoff from a clean checkout, whole sign-off: SIGNOFF PASS
+     - +13.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 61.5%, 43,201 cells
+   * - 014
+     - urmston_rtu
+     - make signoff from a clean checkout, whole sign-off still running at landing
+     - +33.2 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0 router violations; 43 markers from the sign-off checker in two strips
+     - 0
+     - 773.28 x 395.28 um, 35,940 cells
 
 Records
 -------
@@ -128,3 +146,4 @@ Records
 * `011 Throughput counted at the testers <011-throughput-window.rst>`_
 * `012 Hand-off constraints that stand alone <012-handoff-sdc.rst>`_
 * `013 Surviving mutants of the lane's and the top's draws <013-mutant-kills.rst>`_
+* `014 make signoff from a clean checkout <014-make-signoff.rst>`_

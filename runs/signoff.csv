@@ -1,5 +1,5 @@
 name,figure,value
-rtu_lane,bench_box_tests_per_cycle,8
+rtu_lane,bench_box_tests_per_cycle,7.9968
 rtu_lane,bench_cycles,6284
 rtu_lane,cell_area_um2,8040.3
 rtu_lane,core_area_um2,13173.6

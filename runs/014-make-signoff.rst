@@ -1,0 +1,175 @@
+014 make signoff from a clean checkout
+======================================
+
+``make -j 3 signoff SIGNOFF_RECORD=--record`` ran on a fresh clone of commit
+89c48ff with an empty build folder, with nothing else on the machine but
+work in other folders. The locked limits of that commit carry both levels'
+outline goals. Make rebuilt both levels from synthesis to GDS and their
+views, ran the lane's whole sign-off, then the top's, and ran the own checks
+beside the top's sign-off once both flows were done. The run renewed
+``runs/signoff.csv`` with both levels' figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (UTC, 21 December)
+     - Threads
+     - Start
+     - Wall time
+     - Result
+   * - lane flow, synthesis to GDS and views
+     - 8
+     - 13:27
+     - 6 min
+     - done
+   * - top flow, synthesis to GDS and views, beside the lane's sign-off
+     - 8
+     - 13:33
+     - 11 min
+     - done
+   * - lane sign-off
+     - 6 jobs
+     - 13:33
+     - 71 min (4,262 s)
+     - SIGNOFF PASS
+   * - own checks and throughput run, beside the lane's sign-off
+     - 4
+     - 13:44
+     - 9 min (527 s)
+     - all pass, each fails as it must on its bad input
+   * - top sign-off
+     - 10 jobs
+     - 14:44
+     - still running at 17:00
+     - routing and static drop expected to fail
+
+Lane
+----
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: bench_box_tests_per_cycle=7.9968 bench_cycles=6284 synth_cells=37831 die_area_um2=13437 core_area_um2=13174 cell_area_um2=8040.3 wire_length_um=2.8013e+05 power_mw=10.461 period_ns=1.111 setup_slack_ns=0.013663 hold_slack_ns=0.009693 timed_endpoints=50116 exceptions=4 excepted_endpoints=0
+
+``record`` is not applicable in a run with ``--record``, which writes the
+figures instead of comparing them. Every figure equals that of record 007,
+whose layout was built at commit ba91017: the lane's flow gives the same
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the lane
+     - Limit
+     - Measured
+   * - outline
+     - at most 13,437 um2
+     - 82.944 x 162.000 um, 13,436.9 um2
+   * - setup slack, SS, func
+     - not negative
+     - +13.7 ps
+   * - hold slack, FF, func
+     - not negative
+     - +9.7 ps
+   * - clock latency, skew, port skew (SS)
+     - 
+     - 228 ps, 21.7 ps, 10.0 ps
+   * - static drop
+     - 1.0%
+     - 0.54% (3.8 mV)
+   * - power on the workload, TT
+     - 
+     - 10.46 mW
+   * - DRC
+     - no class beyond a stock block's
+     - 0 violations (9,501 markers in rules that stock blocks break too)
+   * - lines and branches covered
+     - 90%
+     - 99.8% and 99.2%
+   * - mutants caught
+     - 85% of 30, 70% of 20 control
+     - 86.7% and 90%
+   * - utilization, routed
+     - 
+     - 61.5%, 43,201 cells
+
+Top
+---
+
+The top's whole run started at 14:44 and was still running when this record
+was written. The checks that had reported by then:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, equiv, coverage, rtl, bench, gatesim,
+         crossings, grid, mutants, placement, lvs, power, parasitics,
+         electrical, slack, corners, macros, drc
+   N/A   antenna, frozen, rebuilt
+
+The routing check reads the routed nets back and runs the router's checker
+in strips. Its first two strips report 23 and 20 markers, all slivers:
+
+.. code-block:: text
+
+   violation type: Min Width
+           srcs: net:ray_in_data[129]
+           bbox = (0.0480, 290.9320) - (0.0720, 290.9450) on Layer M5
+   violation type: Lef58EolKeepOut
+           srcs: net:net15209 net:net15382
+           bbox = (36.0110, 67.7440) - (36.0110, 67.7760) on Layer M6
+
+The flow's own router reported no violation at the end of its last pass
+(``detail_route: router violations 0``), and the layout of run 008 passed this
+check. The markers are slivers at wire ends and beside other wires, several of
+them next to supply stripes, which run 010 moved and widened. One cause that
+the sign-off command's description of this check names, extraction dropping
+the router's patches before the database is saved, was ruled out: a flow that
+saves the routed database before it extracts gave the same final DEF, byte
+for byte. The cause stays open.
+
+The static drop solver's log for ``VDD`` gives:
+
+.. code-block:: text
+
+   Worstcase voltage: 6.37e-01 V
+   Worstcase IR drop: 6.27e-02 V
+   Percentage drop  : 8.95 %
+
+against 2.0%. The lowest voltages are those of the lanes (``u_lane15`` at
+0.637 V). Run 010 judged the drop alone in a build without the lane's run, so
+it counted no lane power and gave 1.34%. The lanes now each count with the
+10.5 mW of their own run, and the top's grid into their M5 pins carries it.
+How the solver spreads a lane's current over its pins was not analysed yet.
+
+
+Own checks
+----------
+
+.. code-block:: text
+
+   PASS scan shift rtu_lane: 4 chains in 12 s
+   PASS scan shift urmston_rtu: 11 chains in 93 s
+   PASS four-state reset: 197875 checks, 356 of them in reset, 2743 rays in, 3568 records out in 5 s
+   PASS vt share: SLVT 7.8% of 43201 cells, limit 32%
+   PASS vt share: SLVT 8.7% of 727165 cells, limit 32%
+   PASS clocks rtu_lane
+   PASS clocks urmston_rtu
+   flat timing: func SS setup WNS 25.1 ps, TNS 0.0 ps; hold worst 23.5 ps, TNS 0.0 ps
+   flat timing: func FF setup WNS 235.9 ps, TNS 0.0 ps; hold worst 9.1 ps, TNS 0.0 ps
+   flat timing: scan_shift SS setup WNS 3383.1 ps, TNS 0.0 ps; hold worst 23.5 ps, TNS 0.0 ps
+   flat timing: scan_shift FF setup WNS 3682.6 ps, TNS 0.0 ps; hold worst 9.1 ps, TNS 0.0 ps
+   PASS flat timing: both modes at SS and FF
+   PASS workload
+   PASS starved workload fails as it must
+
+Each own check also ran on its bad input and failed as it must
+(``make checks-bad``). Flat timing read both levels' final netlists and
+parasitics and timed the 16 lanes in place.
+
+Not in this run
+---------------
+
+* The tests that kill the surviving mutants (record 013) and the derived feed
+  points (commit 3ab09e3) landed after 89c48ff. The function checks of this
+  run judged the bench of 89c48ff. The feed points are the same 744 points.
+* ``signoff run --release`` was not run.

@@ -9,57 +9,72 @@ directed-rounding plane arithmetic, and the leaf records leave through a
 hardened once and placed 16 times, and the top `urmston_rtu` with the spine
 logic and four SRAM macros.
 
-![Placed top level](doc/figures/urmston_rtu_placed.png)
+![Routed top level](doc/figures/urmston_rtu_routed.png)
 
-The picture shows the placed top (commit ba91017): the SRAM column in the west head,
-lanes 00 to 07 in the north row, lanes 08 to 15 mirrored in the south row, and
-the spine between them. Narrow port bands along the north and south edges hold
-the buffers of the node fetch ports.
+The picture shows the routed top of commit 89c48ff with its M6 to M9 wiring:
+the SRAM column in the west head, lanes 00 to 07 in the north row, lanes 08 to
+15 mirrored in the south row, and the spine between them. Narrow port bands
+along the north and south edges hold the buffers of the node fetch ports.
 
 ## Status
 
-The lane `rtu_lane` is **signed off** (SIGNOFF PASS, record 007). The top
-`urmston_rtu`, and so the design, is **not signed off**: its whole run on the
-current layout passed every check but the static drop, which is 5.03% against
-the top's 2.0%, and its levels and record checks are still open (record 008).
-Both levels are built at full size from synthesis to GDS by `make`. The
-RTL is frozen at commit 2df13c6, and the outline is fixed at 773.28 x 395.28 um (305,662 um2) with
-lanes of 82.944 x 162.000 um. Figures come from the run named in each row.
+Figures come from `make -j 3 signoff` on a clean checkout of commit 89c48ff
+(record 014), unless a row names another run. The RTL is frozen at commit
+2df13c6, and the outline at 773.28 x 395.28 um with lanes of 82.944 x
+162.000 um, as the locked limits now hold.
+
+The lane `rtu_lane` is **signed off**: SIGNOFF PASS in that run, with its
+outline goal in force. The top `urmston_rtu`, and so the design, is **not
+signed off**. Its whole run in record 014 had passed 22 of its checks when this
+landed (the function, logic, placement, grid, power, DRC, LVS, parasitics,
+corners, slack and electrical checks among them) and was still judging
+routing, static drop, the timing audit and the project checks. Two of them
+are expected to fail. The router's checker, which the routing check runs
+afresh with the technology LEF's rules, finds 23 and 20 markers in its first
+two strips (minimum width, end-of-line and spacing slivers), where the flow's
+router reports none; the cause is not found yet. And the static drop now counts
+each lane's 10.5 mW, which the solver's results tie to one terminal point of
+each lane: its log gives 8.95% on VDD against 2.0%, worst at the lanes. The throughput goal
+stands open under a 'tool:' row, because the sign-off bench can count box
+tests only at the node ports (record 011). Release 1.0 has not been cut, and
+`signoff run --release` has run at neither level to its end.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (26 checks) | 007 |
-| Sign-off, top | SIGNOFF PASS | FAIL: static drop over its limit (now fixed in the flow, record 010); levels and record open | 008 |
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +13.7 ps, top +36.6 ps (lanes by their views); flat +25.1 ps | 007, 008, 009 |
-| Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps, top +9.5 ps at sign-off, both modes; flat +9.9 ps | 007, 008, 009 |
-| Throughput while the pool holds rays | 8 box tests per cycle | 8.00 (raw 7.998; resolution 0.01) | 003 |
-| Refill bound | last beat by cycle 10 | asserted in every testbench and gate-level run, never fired | 007, 008 |
-| Lane cells | about 25,000 (ceiling 50,000) | 37,831 synthesized, 43,201 routed (fill not counted) | 007 |
-| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,135 synthesized, 34,924 routed | 008 |
-| Lane utilization at the start | 58% | 58.3% placed, 61.5% routed | 002, 007 |
-| Outline | about 2:1 | 773.28 x 395.28 um (1.96), fixed at RTL freeze | 008 |
+| Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, outline goal in force) | 014 |
+| Sign-off, top | SIGNOFF PASS | not yet judged: the run of 014 was still going when this landed; routing and static drop are expected to fail (see below); the throughput goal is open under a 'tool:' row | 014 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | lane +13.7 ps at sign-off; top +33.2 ps in the flow's final timing, and the sign-off slack check passed; flat +25.1 ps | 014 |
+| Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps at sign-off; top +9.1 ps at FF in the flow's final timing, and the sign-off slack check passed in both modes; flat +9.1 ps | 014 |
+| Throughput while rays wait in the pool | 8 box tests per cycle | 8.000000 at the testers (own run); 7.9968 at the node ports, the sign-off bench's figure (open, 'tool:' row) | 011, 014 |
+| Refill bound | last beat by cycle 10 | asserted in every testbench and gate-level run, never fired | 014 |
+| Lane cells | about 25,000 (ceiling 50,000) | 37,831 synthesized, 43,201 routed (fill not counted) | 014 |
+| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,155 synthesized, 35,940 after routing | 014 |
+| Lane utilization at the start | 58% | 58.3% placed, 61.5% routed | 002, 014 |
+| Outline | top at most 305,663 um2, lane at most 13,437 um2 | 773.28 x 395.28 um (305,661 um2, 1.96:1); lane 82.944 x 162.000 um (13,436.9 um2) | 014 |
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
-| SLVT share | at most 32% | lane 7.8%, top with lanes 8.5% of cells | 009 |
-| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; **top 5.03% (VDD), 4.77% (VSS), open**; with the memory grid and stripe changes committed since, a layout built by make passes at 1.34% on both rails (drop check alone) | 007, 008, 010 |
-| DRC and LVS | no class beyond a stock block's | clean at both levels | 007, 008 |
-| Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% | 007, 008 |
-| Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 96.7% and 70% | 007, 008 |
-| Own checks on the routed data | pass, and fail on a bad input | scan shift, four-state reset, Vt share, clocks, flat timing all pass and fail as they must | 009 |
+| SLVT share | at most 32% | lane 7.8%, top with lanes 8.7% of cells | 014 |
+| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; top **over its limit**: the solver's log of run 014 gives 8.95% on VDD, worst at the lanes; 1.34% on both rails in run 010, which counted no lane power | 014 |
+| DRC and LVS | no class beyond a stock block's | DRC and LVS checks pass at both levels | 014 |
+| Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% (bench of 8df759a) | 014 |
+| Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 100% and 75% (bench of 8df759a); survivors killed or argued equivalent since | 014, 013 |
+| Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must | 014 |
+| Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF | 012, on the layout of 014 |
 
-The figures come from the layouts built at commit ba91017 and the sign-off
-runs of records 007 and 008. The top's memory grid and M5 stripe offset were
-then changed against its static drop. Only the drop was measured on that
-layout (record 010), so the top's other figures still come from ba91017, and
-a whole run on the committed flow is the next step. `make
-signoff` has not been run end to end from a clean checkout; its steps ran one
-by one for records 007 to 009.
+The lane's figures and the own checks come from the layouts that `make
+signoff` built at commit 89c48ff, which equal those of commits ba91017 and
+8f15dff. Later commits add tests, the hand-off targets, the derived feed
+points and documents; they do not change the layout. The coverage and mutant
+figures of the top come from the top's function checks on the bench of
+commit 8df759a, which CI runs.
 
 Open items, each with its figure, stand in `signoff/pending`. Weaknesses
 known from analysis: the lowest-lane-first grant can keep high-numbered lanes
 waiting while the pool runs short (throughput is unaffected, a ray's latency
 is not bounded), the lane is about 1.5 times its cell estimate because setup
-and the box tester run at full rate, and surviving mutants of the latest
-draws (records 007 and 008) have no targeted test yet.
+and the box tester run at full rate, five surviving mutants of the sign-off
+draws are equivalent only by argument (the command's prover was stopped by
+memory, record 013), and the lane's stack mutant on the walk tmin is caught by
+the bench's watchdog only after the command's CPU limit, as a hang.
 
 ## Layout of the repository
 
@@ -108,5 +123,13 @@ Other targets:
     make checks-bad   # each own check on a bad input, which it must fail
     make handoff      # hand-off views of both levels with their manifests, in build/handoff
     make handoff-timing  # hand-off SDC timed against the project's constraints, within 3 ps
-    make signoff      # every level to GDS, the whole sign-off of each, then the own checks on the routed data
-    make picture      # the layout picture above, from the placed top
+    make handoff-timing-bad  # that check and the supply pin check on bad inputs
+    make -j 3 signoff # every level to GDS, the whole sign-off of each, and the own checks on the routed data
+    make throughput   # the workload with box tests counted at the lanes' testers, held to eight a cycle
+    make picture      # the layout pictures of the placed and the routed top
+
+`make -j 3 signoff` runs the top's flow beside the lane's sign-off and the own
+checks beside the top's sign-off, and logs each step's wall time in
+`build/signoff/steps.log`. With `SIGNOFF_RECORD=--record` it renews
+`runs/signoff.csv`. From a clean checkout it takes about four hours on a
+machine of 15 cores and 47 GB (record 014).
