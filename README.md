@@ -109,8 +109,9 @@ both levels. The steps run in three groups side by side, with their threads
 fixed so that together they take 14 cores: sign-off at 4 jobs, the layout at
 8 threads, and the short tests at 2 (`CI_SIGNOFF_CORES`, `CI_FLOW_THREADS` and
 `CI_TEST_JOBS` change the split). Each step's log is kept in `build/ci/` and
-printed when the step fails. With the machine busy with other runs it took
-19 minutes (1,120 s), which the sign-off group sets.
+printed when the step fails. A rehearsal from a clean clone of commit 7c2a3cb,
+with an empty HOME and beside a sign-off run of the top, took 14 minutes
+(819 s), which the sign-off group sets.
 
 Other targets:
 
