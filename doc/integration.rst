@@ -473,8 +473,8 @@ on top and must be budgeted at the chip level.
      - Run
    * - ``urmston_rtu``
      - 2.0%
-     - not met: 8.95% on ``VDD`` at the lanes' terminals, 1.5% at the top's
-       own cells (solver's log of run 014)
+     - not met: 8.95% on ``VDD`` and 8.63% on ``VSS`` at the lanes'
+       terminals, 1.5% at the top's own cells
      - 014
    * - ``rtu_lane``
      - 1.0%

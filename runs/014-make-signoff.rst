@@ -127,15 +127,14 @@ the router's patches before the database is saved, was ruled out: a flow that
 saves the routed database before it extracts gave the same final DEF, byte
 for byte. The cause stays open.
 
-The static drop solver's log for ``VDD`` gives:
+The static drop check fails on both rails:
 
 .. code-block:: text
 
-   Worstcase voltage: 6.37e-01 V
-   Worstcase IR drop: 6.27e-02 V
-   Percentage drop  : 8.95 %
-
-against 2.0%. The lowest voltages are those of the lanes (``u_lane15`` at
+   FAIL  ir           0 of 2 items passed, 9311 s
+           fail drop/VDD: 8.9511 % (at most 2), 62.7 mV at u_lane15 (727.248, 87.48)
+           fail drop/VSS: 8.6284 % (at most 2), 60.4 mV at u_lane13 (552.528, 87.48)
+ The lowest voltages are those of the lanes (``u_lane15`` at
 0.637 V). Run 010 judged the drop alone in a build without the lane's run, so
 it counted no lane power and gave 1.34%. The lanes now each count with the
 10.5 mW of their own run, and the top's grid into their M5 pins carries it.

@@ -33,8 +33,8 @@ are expected to fail. The router's checker, which the routing check runs
 afresh with the technology LEF's rules, finds 23 and 20 markers in its first
 two strips (minimum width, end-of-line and spacing slivers), where the flow's
 router reports none; the cause is not found yet. And the static drop now counts
-each lane's 10.5 mW, which the solver's results tie to one terminal point of
-each lane: its log gives 8.95% on VDD against 2.0%, worst at the lanes. The throughput goal
+each lane's 10.5 mW, and fails: 8.95% on VDD and 8.63% on VSS against 2.0%,
+worst at the lanes' supply terminals. The throughput goal
 stands open under a 'tool:' row, because the sign-off bench can count box
 tests only at the node ports (record 011). Release 1.0 has not been cut, and
 `signoff run --release` has run at neither level to its end.
@@ -53,7 +53,7 @@ tests only at the node ports (record 011). Release 1.0 has not been cut, and
 | Outline | top at most 305,663 um2, lane at most 13,437 um2 | 773.28 x 395.28 um (305,661 um2, 1.96:1); lane 82.944 x 162.000 um (13,436.9 um2) | 014 |
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
 | SLVT share | at most 32% | lane 7.8%, top with lanes 8.7% of cells | 014 |
-| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; top **over its limit**: the solver's log of run 014 gives 8.95% on VDD, worst at the lanes; 1.34% on both rails in run 010, which counted no lane power | 014 |
+| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; top **over its limit**: the drop check of run 014 fails at 8.95% on VDD and 8.63% on VSS, worst at the lanes; 1.34% on both rails in run 010, which counted no lane power | 014 |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS checks pass at both levels | 014 |
 | Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% (bench of 8df759a) | 014 |
 | Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 100% and 75% (bench of 8df759a); survivors killed or argued equivalent since | 014, 013 |
