@@ -126,7 +126,7 @@ ci-tests:
 	$(call ci_step,feeds,feeds-check feeds-check-bad)
 
 # Every level from synthesis to GDS, the whole sign-off of each, and the own checks. The top's
-# flow runs beside the lane's sign-off, and the own checks beside the top's sign-off, because
+# flow runs beside the lane's sign-off, and the own checks once both flows are done, because
 # only the top's sign-off needs the lane's verdict: run it as make -j 3 signoff. SIGNOFF_RECORD
 # = --record renews runs/signoff.csv from the run.
 SIGNOFF_RECORD ?=

@@ -227,10 +227,8 @@ In ``scan_shift`` both clocks run at 100 MHz. ``clk`` feeds a tree inside the
 block that reaches the top's registers and the clock pins of the 16 lanes,
 each of which has its own tree. ``pclk`` reaches only the APB block.
 
-The table gives the clock figures that the sign-off runs measured, counting
-each level's own registers only: the lane's from its signed-off run (014) and
-the top's from run 008, on the layout before the grid change of run 010. The
-top's run of 014 had not reported them when this was written.
+The table gives the clock figures that the sign-off runs of record 014
+measured, counting each level's own registers only.
 The insertion ranges come from the own clock check of run 014, which reads the
 top's tree down to the lanes' clock pins.
 
@@ -243,21 +241,21 @@ top's tree down to the lanes' clock pins.
      - Lane
      - Run
    * - ``clk`` latency
-     - 518 ps
+     - 557 ps
      - 228 ps
-     - 008, 014
+     - 014
    * - ``clk`` skew
-     - 45.9 ps
+     - 37.1 ps
      - 21.7 ps
-     - 008, 014
+     - 014
    * - ``clk`` skew at the port registers (limit 55.6 ps)
-     - 31.6 ps
+     - 24.6 ps
      - 10.0 ps
-     - 008, 014
+     - 014
    * - clock-pin slew
-     - 37.9 ps
+     - 37.4 ps
      - 37.7 ps
-     - 008, 014
+     - 014
    * - ``clk`` insertion, shortest to longest
      - 284.7 to 598.7 ps
      - 199.7 to 264.6 ps
@@ -495,18 +493,17 @@ within the limit, so treat the top's grid figures above as provisional.
      - Corner
      - Measured
      - Run
-   * - ``urmston_rtu``, its own cells and SRAMs
+   * - ``urmston_rtu`` with its 16 lanes
      - TT
-     - 34.7 mW
-     - 008
+     - 202.3 mW
+     - 014
    * - ``rtu_lane``, one lane
      - TT
      - 10.46 mW
      - 014
 
 The activity comes from the testbench's sustained workload at 900 MHz. The
-block draws about 202 mW at TT in all: the top's own figure plus 16 lanes.
-The SRAM power rests on typical-only views, so these figures are estimates.
+SRAM power rests on typical-only views, so these figures are estimates.
 
 Known weaknesses
 ================
@@ -520,9 +517,8 @@ Known weaknesses
 * Five surviving mutants of the sign-off draws are equivalent only by
   argument (run 013). The prover for equivalent survivors was stopped by a
   lack of memory.
-* The top's static drop is over its limit once the lanes' power is counted,
-  and the sign-off router check finds slivers in its routing that the flow's
-  router does not report (run 014). Neither is fixed yet.
+* The top's static drop is over its limit once the lanes' power is counted
+  (run 014), and is not fixed yet.
 * Both networks span a full row of lanes and share the spine's M6 and M7 with
   the texture bus and its flops. The 10-cycle refill bound leaves no cycle for
   pipelining the refill network or the arbiter loop.

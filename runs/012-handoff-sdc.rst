@@ -127,9 +127,10 @@ Not checked
 -----------
 
 * The comparison is between two sessions of OpenSTA, not against the
-  sign-off command's own figures. Those of record 014 for the lane, +13.7 ps
-  setup at SS and +9.7 ps hold at FF in func, lie 2.4 ps and 0.2 ps from the
-  sessions here (+11.30 and +9.90 ps). The difference was not analysed.
+  sign-off command's own figures. Those of record 014, +13.7 ps setup and
+  +9.7 ps hold for the lane and +31.3 ps and +7.8 ps for the top, lie 2.4,
+  0.2, 6.0 and 1.4 ps from the sessions here (+11.30, +9.90, +37.32 and
+  +9.15 ps). The difference was not analysed.
 * Only worst setup and hold slack per mode and corner are compared, not every
   path. A port delay off on a path far from the worst is not seen.
 * No TT constraints are written. The TT Liberty is delivered.

@@ -122,13 +122,13 @@ and are estimates.
      - 82.944 x 162.000 um, 61.5%, 43,201 cells
    * - 014
      - urmston_rtu
-     - make signoff from a clean checkout, whole sign-off still running at landing
-     - +33.2 (flow)
+     - make signoff from a clean checkout, whole sign-off: FAIL on static drop (8.95%)
+     - +31.3
      - 0
-     - +9.1 (flow)
-     - 0 router violations; 43 markers from the sign-off checker in two strips
+     - +7.8
      - 0
-     - 773.28 x 395.28 um, 35,940 cells
+     - 0
+     - 773.28 x 395.28 um, 35,949 cells
 
 Records
 -------

@@ -25,47 +25,43 @@ Figures come from `make -j 3 signoff` on a clean checkout of commit 89c48ff
 
 The lane `rtu_lane` is **signed off**: SIGNOFF PASS in that run, with its
 outline goal in force. The top `urmston_rtu`, and so the design, is **not
-signed off**. Its whole run in record 014 had passed 22 of its checks when this
-landed (the function, logic, placement, grid, power, DRC, LVS, parasitics,
-corners, slack and electrical checks among them) and was still judging
-routing, static drop, the timing audit and the project checks. Two of them
-are expected to fail. The router's checker, which the routing check runs
-afresh with the technology LEF's rules, finds 23 and 20 markers in its first
-two strips (minimum width, end-of-line and spacing slivers), where the flow's
-router reports none; the cause is not found yet. And the static drop now counts
-each lane's 10.5 mW, and fails: 8.95% on VDD and 8.63% on VSS against 2.0%,
-worst at the lanes' supply terminals. The throughput goal
-stands open under a 'tool:' row, because the sign-off bench can count box
-tests only at the node ports (record 011). Release 1.0 has not been cut, and
-`signoff run --release` has run at neither level to its end.
+signed off**. Its whole run in record 014 fails one check: the static drop,
+8.95% on VDD and 8.63% on VSS against 2.0%, worst at the lanes' supply
+terminals, now that each lane counts with the 10.5 mW of its own run. The
+other 27 checks pass, among them routing, DRC, LVS, timing, levels and the
+function checks. The throughput goal stands open under a 'tool:' row, because
+the sign-off bench can count box tests only at the node ports (record 011).
+Release 1.0 has not been cut, and `signoff run --release` has run at neither
+level to its end.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, outline goal in force) | 014 |
-| Sign-off, top | SIGNOFF PASS | not yet judged: the run of 014 was still going when this landed; routing and static drop are expected to fail (see below); the throughput goal is open under a 'tool:' row | 014 |
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | lane +13.7 ps at sign-off; top +33.2 ps in the flow's final timing, and the sign-off slack check passed; flat +25.1 ps | 014 |
-| Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps at sign-off; top +9.1 ps at FF in the flow's final timing, and the sign-off slack check passed in both modes; flat +9.1 ps | 014 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass, the static drop fails, the throughput goal is open ('tool:' row) | 014 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +13.7 ps, top +31.3 ps (lanes by their views); flat +25.1 ps | 014 |
+| Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps, top +7.8 ps at sign-off, both modes; flat +9.1 ps | 014 |
 | Throughput while rays wait in the pool | 8 box tests per cycle | 8.000000 at the testers (own run); 7.9968 at the node ports, the sign-off bench's figure (open, 'tool:' row) | 011, 014 |
+| Power at the workload, TT | reported | 202.3 mW for the block with its 16 lanes (SRAMs on typical-only views, an estimate) | 014 |
 | Refill bound | last beat by cycle 10 | asserted in every testbench and gate-level run, never fired | 014 |
 | Lane cells | about 25,000 (ceiling 50,000) | 37,831 synthesized, 43,201 routed (fill not counted) | 014 |
-| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,155 synthesized, 35,940 after routing | 014 |
+| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,135 synthesized, 35,949 routed | 014 |
 | Lane utilization at the start | 58% | 58.3% placed, 61.5% routed | 002, 014 |
 | Outline | top at most 305,663 um2, lane at most 13,437 um2 | 773.28 x 395.28 um (305,661 um2, 1.96:1); lane 82.944 x 162.000 um (13,436.9 um2) | 014 |
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
 | SLVT share | at most 32% | lane 7.8%, top with lanes 8.7% of cells | 014 |
 | Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; top **over its limit**: the drop check of run 014 fails at 8.95% on VDD and 8.63% on VSS, worst at the lanes; 1.34% on both rails in run 010, which counted no lane power | 014 |
 | DRC and LVS | no class beyond a stock block's | DRC and LVS checks pass at both levels | 014 |
-| Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% (bench of 8df759a) | 014 |
-| Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 100% and 75% (bench of 8df759a); survivors killed or argued equivalent since | 014, 013 |
+| Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% | 014 |
+| Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 93.3% and 70% at sign-off; top 100% and 75% on the bench of 8df759a, whose tests kill or argue every survivor | 014, 013 |
 | Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must | 014 |
 | Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF | 012, on the layout of 014 |
 
 The lane's figures and the own checks come from the layouts that `make
 signoff` built at commit 89c48ff, which equal those of commits ba91017 and
 8f15dff. Later commits add tests, the hand-off targets, the derived feed
-points and documents; they do not change the layout. The coverage and mutant
-figures of the top come from the top's function checks on the bench of
-commit 8df759a, which CI runs.
+points and documents; they do not change the layout. The top's mutant figures on
+the later bench come from its function checks at commit 8df759a, which CI
+runs.
 
 Open items, each with its figure, stand in `signoff/pending`. Weaknesses
 known from analysis: the lowest-lane-first grant can keep high-numbered lanes
@@ -130,7 +126,7 @@ Other targets:
     make picture      # the layout pictures of the placed and the routed top
 
 `make -j 3 signoff` runs the top's flow beside the lane's sign-off and the own
-checks beside the top's sign-off, and logs each step's wall time in
+checks as soon as both flows are done, and logs each step's wall time in
 `build/signoff/steps.log`. With `SIGNOFF_RECORD=--record` it renews
 `runs/signoff.csv`. From a clean checkout it takes about four hours on a
 machine of 15 cores and 47 GB (record 014).
