@@ -29,6 +29,17 @@ if {![info exists lane_rows]} {
   foreach {layer width spacing pitch offset} $straps {
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
   }
+  # Lay wide M6 pairs across each lane row's middle, where the lanes' current enters their M5 pins.
+  lassign $lane_middle_straps layer width spacing pairs
+  set core_bottom [microns [[$block getCoreArea] yMin]]
+  foreach {row names} $lane_rows {
+    set box [[$block findInst [lindex $names 0]] getBBox]
+    set middle [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2.0}]
+    set pitch [expr {2 * ($width + $spacing)}]
+    set offset [expr {$middle - $core_bottom - (($pairs - 0.5) * $pitch) / 2.0}]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset \
+      -number_of_straps $pairs
+  }
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers [list M2 $stripe_layer]
   add_pdn_connect -grid core -layers [list $stripe_layer M6]
