@@ -433,16 +433,22 @@ the chip's grid to them.
      - 0.288
      - 21.6
      - straps across the die that meet the lanes' M5 pins
+   * - M6
+     - 0.610
+     - 1.412
+     - two pairs across the die at each lane row's middle (y = 87.48 and
+       307.8 um), which meet the lanes' M5 pins where the lanes' current
+       is taken in
    * - M7
-     - 0.544
-     - 21.6
+     - 0.608
+     - 10.8
      - straps
    * - M8
-     - 1.600
-     - 50.4
-     - mesh, east to west
+     - 2.000
+     - 36.72
+     - mesh, east to west, with a ``VDD`` strap over each lane row's middle
    * - M9
-     - 1.600
+     - 2.000
      - 50.4
      - mesh, north to south, the block's supply pins
    * - M5, M6, M7 over the SRAMs
@@ -451,11 +457,17 @@ the chip's grid to them.
      - memory grid, which feeds the SRAMs' M4 straps
 
 The pitch is that of a ``VDD`` and ``VSS`` pair. The 15 ``VDD`` straps on M9
-have their west edges at x = 16.56 + 50.4n um and the 16 ``VSS`` straps at
-x = 13.96 + 50.4n um, and each runs from y = 2.15 to 393.13 um. The static
-drop was analysed with the block fed at every crossing of an M9 strap with an
-M8 strap of the same net, 50.4 um apart both ways. Your grid must feed the
-block at least as densely for the figures below to hold.
+have their west edges at x = 16.36 + 50.4n um and the 16 ``VSS`` straps at
+x = 13.36 + 50.4n um, and each runs from y = 2.151 to 393.129 um. The 11
+``VDD`` straps on M8 lie at y = 14.04 + 36.72n um and the 11 ``VSS`` straps
+3 um lower (centres).
+
+The static drop was analysed with the block fed at every crossing of an M9
+strap with an M8 strap of the same net, 50.4 um apart east to west and
+36.72 um north to south, at three points 6 um apart along the M9 strap for a
+16 um pad. Such pads of the two rails would overlap, since their crossings lie
+3 um apart, so a real bump map must interleave them. Your grid must feed the
+block at least as densely as the analysis did for the figures below to hold.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The drop in the chip's grid above the block's M9 pins comes

@@ -83,13 +83,14 @@ set memory_stripes {
   M7 0.544 0.192 5.4 2.0
 }
 # The static drop check takes a lane's 15 mA a rail in at the middle of its M5 pins, stripes of
-# 0.12 um with 3.9 ohm a micron. Two wide M6 pairs cross each lane row there, M7 straps every 10.8 um
+# 0.12 um with 3.9 ohm a micron. Two M6 pairs cross each lane row there, M7 straps every 10.8 um
 # carry the current up, and the M8 pairs, with the bumps on them, repeat at a sixth of the 220.32 um
-# between the two rows' middles, so that a row of bumps lies over each lane row's middle.
-set lane_middle_straps {M6 0.932 0.096 2}
+# between the two rows' middles, so that a row of bumps lies over each lane row's middle. The rule
+# deck allows M6 and M7 up to 0.64 um wide, and 0.61 um gives two rows of V5 cuts.
+set lane_middle_straps {M6 0.610 0.096 2}
 set straps {
   M6 0.288 0.096 21.6 5.4
-  M7 0.800 0.192 10.8 5.4
+  M7 0.608 0.192 10.8 5.4
   M8 2.000 1.000 36.72 8.88
   M9 2.000 1.000 50.4 12.2
 }
