@@ -78,7 +78,7 @@ resolved to a number in ps against the routed clock tree, so each file holds
 for its corner only. Time setup with the SS file and hold with the FF file.
 ``make handoff-timing`` times each level in fresh sessions on the delivered
 netlist, SPEF and SDC, and fails when setup or hold slack differs from that of
-the project's constraints by more than 3 ps (record 012).
+the project's constraints by more than 3 ps (records 012 and 016).
 
 Placement and pins
 ==================
@@ -227,10 +227,10 @@ In ``scan_shift`` both clocks run at 100 MHz. ``clk`` feeds a tree inside the
 block that reaches the top's registers and the clock pins of the 16 lanes,
 each of which has its own tree. ``pclk`` reaches only the APB block.
 
-The table gives the clock figures that the sign-off runs of record 014
-measured, counting each level's own registers only.
-The insertion ranges come from the own clock check of run 014, which reads the
-top's tree down to the lanes' clock pins.
+The table gives the clock figures that the sign-off runs of record 016
+measured, counting each level's own registers only. The insertion ranges come
+from the own clock check of run 016, which reads the top's tree down to the
+lanes' clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -241,29 +241,29 @@ top's tree down to the lanes' clock pins.
      - Lane
      - Run
    * - ``clk`` latency
-     - 557 ps
+     - 541 ps
      - 228 ps
-     - 014
+     - 016
    * - ``clk`` skew
-     - 37.1 ps
+     - 41.0 ps
      - 21.7 ps
-     - 014
+     - 016
    * - ``clk`` skew at the port registers (limit 55.6 ps)
-     - 24.6 ps
+     - 26.3 ps
      - 10.0 ps
-     - 014
+     - 016
    * - clock-pin slew
-     - 37.4 ps
+     - 38.3 ps
      - 37.7 ps
-     - 014
+     - 016
    * - ``clk`` insertion, shortest to longest
-     - 284.7 to 598.7 ps
+     - 277.0 to 580.1 ps
      - 199.7 to 264.6 ps
-     - 014
+     - 016
    * - ``pclk`` insertion, shortest to longest
-     - 128.5 to 157.7 ps
+     - 128.3 to 158.5 ps
      -
-     - 014
+     - 016
 
 Resets
 ======
@@ -483,19 +483,18 @@ on top and must be budgeted at the chip level.
      - Run
    * - ``urmston_rtu``
      - 2.0%
-     - not met: 8.95% on ``VDD`` and 8.63% on ``VSS`` at the lanes'
-       terminals, 1.5% at the top's own cells
-     - 014
+     - 1.26% on ``VDD`` and 1.47% on ``VSS``, at the north row's lanes
+     - 016
    * - ``rtu_lane``
      - 1.0%
-     - 0.54%
-     - 014
+     - 0.54% on ``VDD`` and 0.52% on ``VSS``
+     - 016
 
-The drop analysis takes 6 mW for each ``fakeram7_256x256``, 2 mW for each
-``fakeram_256x64`` and 10.46 mW for each lane, the power of the lane's own
-run. Run 010 gave 1.34% on both rails for the top, but counted no lane power.
-The top's grid into the lanes' M5 pins does not yet carry the lanes' current
-within the limit, so treat the top's grid figures above as provisional.
+The drop analysis adds 6 mW for each ``fakeram7_256x256`` and 2 mW for each
+``fakeram_256x64`` to their Liberty power, and takes 10.46 mW for each lane,
+the power of the lane's own run. The analysis takes each lane's current in at
+the middle of its M5 pins, so the top's grid crosses each lane row's middle
+with two M6 pairs (record 015).
 
 .. list-table::
    :header-rows: 1
@@ -507,12 +506,12 @@ within the limit, so treat the top's grid figures above as provisional.
      - Run
    * - ``urmston_rtu`` with its 16 lanes
      - TT
-     - 202.3 mW
-     - 014
+     - 202.2 mW
+     - 016
    * - ``rtu_lane``, one lane
      - TT
      - 10.46 mW
-     - 014
+     - 016
 
 The activity comes from the testbench's sustained workload at 900 MHz. The
 SRAM power rests on typical-only views, so these figures are estimates.
@@ -526,11 +525,13 @@ Known weaknesses
 * The lane is about 1.5 times its cell estimate of 25,000 (37,831 cells after
   synthesis in run 007), because node setup and the box tester run at full
   rate. The outline is sized from the synthesized lane.
-* Five surviving mutants of the sign-off draws are equivalent only by
-  argument (run 013). The prover for equivalent survivors was stopped by a
-  lack of memory.
-* The top's static drop is over its limit once the lanes' power is counted
-  (run 014), and is not fixed yet.
+* Five surviving mutants of the top's sign-off draw and two of the lane's are
+  equivalent only by argument (run 013). The prover for equivalent survivors
+  was stopped by a lack of memory at the top.
+* The static drop was analysed with each rail fed at every crossing of its M9
+  and M8 straps, so the two rails' feed points stand 3 um apart. With the
+  rails' bumps interleaved, the leaf writer's SRAMs see up to 2.75% and the
+  lanes up to 1.9% (record 015).
 * Both networks span a full row of lanes and share the spine's M6 and M7 with
   the texture bus and its flops. The 10-cycle refill bound leaves no cycle for
   pipelining the refill network or the arbiter loop.

@@ -1045,13 +1045,14 @@ Power
 
 The static IR-drop limit of 3% per rail is split between the levels because
 their drops add. The top takes 2.0% and the lane 1.0%. The top's mesh on M8 and
-M9 covers the whole die and connects down to the lanes' M5 supply pins. The
-analysis takes 6 mW for each ``fakeram7_256x256`` and 2 mW for each
-``fakeram_256x64``, 16 mW for the four macros. The cell activity comes from the
-sustained workload.
-
-.. supply site pitch pending power grid script
-.. power and IR-drop figures pending first routed run
+M9 covers the whole die and connects down to the lanes' M5 supply pins. Supply
+sites (bumps) lie at every crossing of an M9 strap with an M8 strap of the same
+net, 50.4 um apart east to west and 36.72 um north to south, with a row over
+each lane row's middle. The analysis adds 6 mW for each ``fakeram7_256x256``
+and 2 mW for each ``fakeram_256x64`` to their Liberty power, and counts each
+lane with the power of its own sign-off run. The cell activity comes from the
+sustained workload. The integration notes give the grid, the measured drop at
+each level and the power.
 
 Budgets
 =======
@@ -1114,4 +1115,5 @@ failing assertion fails the testbench. These are the refill bound and the
 leaf-buffer bank rule. The design review's table names the run that covers
 each finding.
 
-.. bench and flow results pending first runs
+The run table in ``runs/`` gives the results of the testbench, the flow and
+sign-off, each with the run that made it.

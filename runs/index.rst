@@ -129,6 +129,24 @@ and are estimates.
      - 0
      - 0
      - 773.28 x 395.28 um, 35,949 cells
+   * - 016
+     - rtu_lane
+     - make signoff from a clean checkout, whole sign-off: SIGNOFF PASS
+     - +13.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 61.5%, 43,201 cells
+   * - 016
+     - urmston_rtu
+     - make signoff from a clean checkout, whole sign-off: SIGNOFF OPEN, only the throughput goal's 'tool:' row
+     - +30.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 773.28 x 395.28 um, 35,071 cells
 
 Records
 -------
@@ -147,3 +165,6 @@ Records
 * `012 Hand-off constraints that stand alone <012-handoff-sdc.rst>`_
 * `013 Surviving mutants of the lane's and the top's draws <013-mutant-kills.rst>`_
 * `014 make signoff from a clean checkout <014-make-signoff.rst>`_
+* `015 The top's grid into the lanes <015-top-grid-into-lanes.rst>`_
+* `016 make signoff from a clean checkout, with the new top grid <016-make-signoff.rst>`_
+* `017 Release bars on the layouts of commit e58edd6 <017-release-runs.rst>`_

@@ -11,66 +11,68 @@ logic and four SRAM macros.
 
 ![Routed top level](doc/figures/urmston_rtu_routed.png)
 
-The picture shows the routed top of commit 89c48ff with its M6 to M9 wiring:
-the SRAM column in the west head, lanes 00 to 07 in the north row, lanes 08 to
+The picture shows the routed top of commit e58edd6 (record 016) with its M6
+to M9 wiring: the SRAM column in the west head, lanes 00 to 07 in the north row, lanes 08 to
 15 mirrored in the south row, and the spine between them. Narrow port bands
 along the north and south edges hold the buffers of the node fetch ports.
 
 ## Status
 
-Figures come from `make -j 3 signoff` on a clean checkout of commit 89c48ff
-(record 014), unless a row names another run. The RTL is frozen at commit
+Figures come from `make -j 3 signoff` on a clean checkout of commit e58edd6
+(record 016), unless a row names another run. The RTL is frozen at commit
 2df13c6, and the outline at 773.28 x 395.28 um with lanes of 82.944 x
-162.000 um, as the locked limits now hold.
+162.000 um, as the locked limits hold.
 
 The lane `rtu_lane` is **signed off**: SIGNOFF PASS in that run, with its
-outline goal in force. The top `urmston_rtu`, and so the design, is **not
-signed off**. Its whole run in record 014 fails one check: the static drop,
-8.95% on VDD and 8.63% on VSS against 2.0%, worst at the lanes' supply
-terminals, now that each lane counts with the 10.5 mW of its own run. The
-other 27 checks pass, among them routing, DRC, LVS, timing, levels and the
-function checks. The throughput goal stands open under a 'tool:' row, because
-the sign-off bench can count box tests only at the node ports (record 011).
-Release 1.0 has not been cut, and `signoff run --release` has run at neither
-level to its end.
+outline goal in force. The top `urmston_rtu` ends **SIGNOFF OPEN**: all 28 of
+its judged checks pass, the static drop among them (1.26% on VDD and 1.47% on
+VSS against 2.0%, with each lane at the power of its own run, after the top's
+grid was rebuilt for the lanes' current in record 015), and the one open item
+is the throughput goal under a 'tool:' row, because the sign-off bench can
+count box tests only at the node ports (7.9968) while the own run counts
+8.000000 at the testers (record 011). Only SIGNOFF PASS is signed off, so the
+top, and with it the design, is not.
+
+**Release 1.0** is cut at commit e58edd6, the commit of that `make signoff`
+run, with this one open item. The hand-off views (`make handoff`) come from
+its databases. `signoff run --release` at the lane is still running (record 017). At the
+top it cannot pass while the 'tool:' row stands open, and its run there was
+stopped after 13 checks had passed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, outline goal in force) | 014 |
-| Sign-off, top | SIGNOFF PASS | **SIGNOFF FAIL**: 27 checks pass, the static drop fails, the throughput goal is open ('tool:' row) | 014 |
-| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +13.7 ps, top +31.3 ps (lanes by their views); flat +25.1 ps | 014 |
-| Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps, top +7.8 ps at sign-off, both modes; flat +9.1 ps | 014 |
-| Throughput while rays wait in the pool | 8 box tests per cycle | 8.000000 at the testers (own run); 7.9968 at the node ports, the sign-off bench's figure (open, 'tool:' row) | 011, 014 |
-| Power at the workload, TT | reported | 202.3 mW for the block with its 16 lanes (SRAMs on typical-only views, an estimate) | 014 |
-| Refill bound | last beat by cycle 10 | asserted in every testbench and gate-level run, never fired | 014 |
-| Lane cells | about 25,000 (ceiling 50,000) | 37,831 synthesized, 43,201 routed (fill not counted) | 014 |
-| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,135 synthesized, 35,949 routed | 014 |
-| Lane utilization at the start | 58% | 58.3% placed, 61.5% routed | 002, 014 |
-| Outline | top at most 305,663 um2, lane at most 13,437 um2 | 773.28 x 395.28 um (305,661 um2, 1.96:1); lane 82.944 x 162.000 um (13,436.9 um2) | 014 |
+| Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, outline goal in force) | 016 |
+| Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the throughput goal is open under a 'tool:' row | 016 |
+| Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +13.7 ps, top +30.5 ps (lanes by their views); flat +25.1 ps | 016 |
+| Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps, top +9.2 ps at sign-off, both modes; flat +9.5 ps | 016 |
+| Throughput while rays wait in the pool | 8 box tests per cycle | 8.000000 at the testers (own run); 7.9968 at the node ports, the sign-off bench's figure (open, 'tool:' row) | 011, 016 |
+| Power at the workload, TT | reported | 202.2 mW for the block with its 16 lanes (SRAMs on typical-only views, an estimate); 10.46 mW a lane | 016 |
+| Refill bound | last beat by cycle 10 | asserted in every testbench and gate-level run, never fired | 016 |
+| Lane cells | about 25,000 (ceiling 50,000) | 37,831 synthesized, 43,201 routed (fill not counted) | 016 |
+| Top cells outside the lanes | about 19,000 (ceiling 38,000) | 19,135 synthesized, 35,071 routed | 016 |
+| Lane utilization at the start | 58% | 58.3% placed, 61.5% routed | 002, 016 |
+| Outline | top at most 305,663 um2, lane at most 13,437 um2 | 773.28 x 395.28 um (305,662 um2, 1.96:1); lane 82.944 x 162.000 um (13,436.9 um2) | 016 |
 | Channels between lanes | at most 12 um | 4.32 um | 002 |
-| SLVT share | at most 32% | lane 7.8%, top with lanes 8.7% of cells | 014 |
-| Static IR drop | top 2.0%, lane 1.0% | lane 0.54%; top **over its limit**: the drop check of run 014 fails at 8.95% on VDD and 8.63% on VSS, worst at the lanes; 1.34% on both rails in run 010, which counted no lane power | 014 |
-| DRC and LVS | no class beyond a stock block's | DRC and LVS checks pass at both levels | 014 |
-| Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% | 014 |
-| Mutants | 85% of 30, 70% of 20 control | lane 86.7% and 90%, top 93.3% and 70% at sign-off; top 100% and 75% on the bench of 8df759a, whose tests kill or argue every survivor | 014, 013 |
-| Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must | 014 |
-| Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF | 012, on the layout of 014 |
-
-The lane's figures and the own checks come from the layouts that `make
-signoff` built at commit 89c48ff, which equal those of commits ba91017 and
-8f15dff. Later commits add tests, the hand-off targets, the derived feed
-points and documents; they do not change the layout. The top's mutant figures on
-the later bench come from its function checks at commit 8df759a, which CI
-runs.
+| SLVT share | at most 32% | lane 7.8%, top with lanes 8.5% of cells | 016 |
+| Static IR drop | top 2.0%, lane 1.0% | lane 0.54% on VDD, 0.52% on VSS; top 1.26% on VDD and 1.47% on VSS, worst at the north lanes, with each lane at the 10.46 mW of its own run | 016 |
+| DRC and LVS | no class beyond a stock block's | DRC and LVS checks pass at both levels (top: 0 violations, 216,705 markers in 17 rules that stock blocks break too) | 016 |
+| Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.0% | 016 |
+| Mutants | 85% of 30, 70% of 20 control | lane 100% and 90%, top 100% and 75%; every survivor argued equivalent (record 013) | 016 |
+| Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must | 016 |
+| Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF; within 4.9 ps of sign-off's setup slack and 0.3 ps of its hold slack | 016 |
 
 Open items, each with its figure, stand in `signoff/pending`. Weaknesses
 known from analysis: the lowest-lane-first grant can keep high-numbered lanes
 waiting while the pool runs short (throughput is unaffected, a ray's latency
 is not bounded), the lane is about 1.5 times its cell estimate because setup
-and the box tester run at full rate, five surviving mutants of the sign-off
-draws are equivalent only by argument (the command's prover was stopped by
-memory, record 013), and the lane's stack mutant on the walk tmin is caught by
-the bench's watchdog only after the command's CPU limit, as a hang.
+and the box tester run at full rate, seven surviving mutants of the sign-off
+draws (five of the top's, two of the lane's) are equivalent only by argument
+(the command's prover was stopped by memory at the top, record 013), the
+lane's stack mutant on the walk tmin is caught by the bench's watchdog only
+after the command's CPU limit, as a hang, and the static drop's feed model
+puts both rails' bumps at every grid site, 3 um apart, which 16 um pads
+cannot do: with the rails' bumps interleaved, the leaf writer's SRAMs see up
+to 2.75% (record 015).
 
 ## Layout of the repository
 
@@ -128,5 +130,5 @@ Other targets:
 `make -j 3 signoff` runs the top's flow beside the lane's sign-off and the own
 checks as soon as both flows are done, and logs each step's wall time in
 `build/signoff/steps.log`. With `SIGNOFF_RECORD=--record` it renews
-`runs/signoff.csv`. From a clean checkout it takes about four hours on a
-machine of 15 cores and 47 GB (record 014).
+`runs/signoff.csv`. From a clean checkout it took 3 hours 23 minutes on a
+machine of 15 cores and 47 GB (record 016).
