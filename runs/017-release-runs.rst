@@ -27,10 +27,25 @@ and was the first process that the kernel stops when memory runs short.
        record 016 the machine; 13 checks passed up to then and none failed
    * - ``rtu_lane``, second attempt
      - 20:58
-     - LANE_WALL
-     - LANE_VERDICT
+     - 115 min
+     - stopped by the kernel for memory (exit 137) in the mutant check, while
+       a rehearsal of CI beside it proved the top's mutants (31 GB); 25
+       checks passed up to then and none failed
+   * - ``rtu_lane``, third attempt, alone at 14 jobs
+     - 23:13
+     - not finished at landing (past 37 min)
+     - 24 checks passed under the release bars by 23:50, mutants among
+       them (30 of 30 and 18 of 20, the two survivors of record 013), and
+       none failed; power, static drop, goals and record were still running
 
-LANE_BLOCK
+The second attempt judged every check of the lane under the release bars but
+the mutants, goals and record: lock, design, size, structure, LVS,
+equivalence, placement, crossings, grid, routing, bench, RTL equivalence,
+power, parasitics, electrical, slack, corners, static drop, coverage, DRC,
+exceptions, constraints, clocks, SDC and gate simulation all passed, with
+the figures of the ordinary run. The release bars accept no partial run
+(``SIGNOFF ERROR: a release runs every check: drop --only``), so the mutants
+could only be judged by a whole run again.
 
 The top
 -------
@@ -43,3 +58,11 @@ placement, RTL equivalence, crossings, coverage, bench, gate simulation,
 mutants and grid.
 Routing, static drop, DRC, LVS, timing, clocks and the record were not judged
 under the release bars.
+
+What the release bars found
+---------------------------
+
+Nothing that the ordinary runs did not: every check that the release runs
+judged passed with the figures of record 016. No run judged every check of
+a level under the release bars to its end, so release 1.0 has no SIGNOFF
+verdict of its own under them.

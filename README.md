@@ -35,9 +35,10 @@ top, and with it the design, is not.
 
 **Release 1.0** is cut at commit e58edd6, the commit of that `make signoff`
 run, with this one open item. The hand-off views (`make handoff`) come from
-its databases. `signoff run --release` at the lane is still running (record 017). At the
-top it cannot pass while the 'tool:' row stands open, and its run there was
-stopped after 13 checks had passed.
+its databases. `signoff run --release` had judged the lane's checks but power, static drop,
+goals and record, all passing, when this landed (record 017). At the top it
+cannot pass while the 'tool:' row stands open, and its run there was stopped
+after 13 checks had passed.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -107,9 +108,9 @@ both levels. The steps run in three groups side by side, with their threads
 fixed so that together they take 14 cores: sign-off at 4 jobs, the layout at
 8 threads, and the short tests at 2 (`CI_SIGNOFF_CORES`, `CI_FLOW_THREADS` and
 `CI_TEST_JOBS` change the split). Each step's log is kept in `build/ci/` and
-printed when the step fails. A rehearsal from a clean clone of commit 7c2a3cb,
-with an empty HOME and beside a sign-off run of the top, took 14 minutes
-(819 s), which the sign-off group sets.
+printed when the step fails. A rehearsal of `.ci/run` from a clean clone of commit
+aacea49, with an empty HOME and beside a release run of the lane, took 14
+minutes (852 s), which the sign-off group sets.
 
 Other targets:
 
