@@ -26,6 +26,7 @@ help:
 	@echo "make handoff-timing      hand-off constraints timed against the project's"
 	@echo "make handoff-timing-bad  that check and the supply pin check on bad inputs"
 	@echo "make signoff      every level to GDS, the whole sign-off of each, and the own checks"
+	@echo "make release      every level to GDS and the sign-off of each under the release bars"
 
 # reference model and its cases
 model-test:
@@ -156,6 +157,21 @@ signoff-top: signoff-lane top-flow
 
 signoff-checks: lane-flow top-flow
 	$(call timed_step,own checks,$(MAKE) checks checks-bad throughput CHECK_STAGE=final)
+
+# The release bars at both levels, on the layouts that the flows build. Both flows run first,
+# then the lane's run, whose verdict in build/signoff/rtu_lane the top's levels check reads,
+# then the top's. The runs go one after the other: each takes the machine's memory.
+SIGNOFF_RELEASE_CORES ?= 14
+
+.PHONY: release release-lane release-top
+release: release-top
+	@cat $(SIGNOFF_LOG)
+
+release-lane: lane-flow top-flow
+	$(call timed_step,lane release,$(SIGNOFF) run signoff/rtu_lane.toml -j $(SIGNOFF_RELEASE_CORES) --release --out build/signoff/rtu_lane)
+
+release-top: release-lane
+	$(call timed_step,top release,$(SIGNOFF) run signoff/urmston_rtu.toml -j $(SIGNOFF_RELEASE_CORES) --release --out build/signoff/urmston_rtu)
 
 # layout pictures of the top for the README: placed, and routed with its upper layers
 .PHONY: picture
