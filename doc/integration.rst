@@ -9,11 +9,15 @@ and carries the texture unit's return bus from its west edge to its east edge.
 The ports, registers and formats are given in the interface description, and
 the behaviour behind them in the specification.
 
-The lane ``rtu_lane`` is signed off. The top ``urmston_rtu`` is not signed off
-yet. Its last whole sign-off run (run 008) passed every check of the design
-but the static drop, which a later layout passes (run 010), and a whole run on
-that layout is still to come. The figures below name the run that measured
-them.
+This is release 1.0, cut at commit e58edd6. The lane ``rtu_lane`` is signed
+off: SIGNOFF PASS in the whole sign-off run of that commit (run 016) and under
+the release bars (run 018). The top ``urmston_rtu`` is not signed off. Every
+one of its checks passes in both runs, the static drop among them, but for
+the throughput goal of eight box tests a cycle: the sign-off bench can count
+them only at the node ports, 7.9968 a cycle, while the own run counts 8.000000
+at the lanes' testers (run 011). That item stands open, so the top ends
+SIGNOFF OPEN in run 016 and SIGNOFF FAIL under the release bars in run 018.
+The figures below name the run that measured them.
 
 Hand-off views
 ==============
@@ -78,7 +82,10 @@ resolved to a number in ps against the routed clock tree, so each file holds
 for its corner only. Time setup with the SS file and hold with the FF file.
 ``make handoff-timing`` times each level in fresh sessions on the delivered
 netlist, SPEF and SDC, and fails when setup or hold slack differs from that of
-the project's constraints by more than 3 ps (records 012 and 016).
+the project's constraints by more than 3 ps (records 012 and 016). The views
+of release 1.0 were built by ``make handoff`` from the databases of the
+release run from a clean checkout (record 018), and matched the project's
+constraints to 0.00 ps in both modes at SS and FF.
 
 Placement and pins
 ==================
@@ -526,8 +533,9 @@ Known weaknesses
   synthesis in run 007), because node setup and the box tester run at full
   rate. The outline is sized from the synthesized lane.
 * Five surviving mutants of the top's sign-off draw and two of the lane's are
-  equivalent only by argument (run 013). The prover for equivalent survivors
-  was stopped by a lack of memory at the top.
+  equivalent only by argument (run 013). The sign-off command's prover for
+  equivalent survivors was stopped by a lack of memory at the top, also in
+  the release run with the machine to itself (run 018).
 * The static drop was analysed with each rail fed at every crossing of its M9
   and M8 straps, so the two rails' feed points stand 3 um apart. With the
   rails' bumps interleaved, the leaf writer's SRAMs see up to 2.75% and the

@@ -147,6 +147,24 @@ and are estimates.
      - 0
      - 0
      - 773.28 x 395.28 um, 35,071 cells
+   * - 018
+     - rtu_lane
+     - make release from a clean checkout, signoff run --release: SIGNOFF PASS
+     - +13.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 43,201 cells
+   * - 018
+     - urmston_rtu
+     - make release from a clean checkout, signoff run --release: SIGNOFF FAIL, only the throughput goal's 'tool:' row
+     - +30.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 773.28 x 395.28 um, 35,071 cells
 
 Records
 -------
@@ -168,3 +186,4 @@ Records
 * `015 The top's grid into the lanes <015-top-grid-into-lanes.rst>`_
 * `016 make signoff from a clean checkout, with the new top grid <016-make-signoff.rst>`_
 * `017 Release bars on the layouts of commit e58edd6 <017-release-runs.rst>`_
+* `018 Release run from a clean checkout <018-release-run.rst>`_

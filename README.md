@@ -11,8 +11,8 @@ logic and four SRAM macros.
 
 ![Routed top level](doc/figures/urmston_rtu_routed.png)
 
-The picture shows the routed top of commit e58edd6 (record 016) with its M6
-to M9 wiring: the SRAM column in the west head, lanes 00 to 07 in the north row, lanes 08 to
+The picture shows the routed top of the release run (record 018), whose
+layout is that of commit e58edd6 (record 016), with its M6 to M9 wiring: the SRAM column in the west head, lanes 00 to 07 in the north row, lanes 08 to
 15 mirrored in the south row, and the spine between them. Narrow port bands
 along the north and south edges hold the buffers of the node fetch ports.
 
@@ -34,16 +34,22 @@ count box tests only at the node ports (7.9968) while the own run counts
 top, and with it the design, is not.
 
 **Release 1.0** is cut at commit e58edd6, the commit of that `make signoff`
-run, with this one open item. The hand-off views (`make handoff`) come from
-its databases. `signoff run --release` had judged the lane's checks but power, static drop,
-goals and record, all passing, when this landed (record 017). At the top it
-cannot pass while the 'tool:' row stands open, and its run there was stopped
-after 13 checks had passed.
+run, with this one open item. `make release` then ran from a clean checkout of
+commit 14c564a, which differs from e58edd6 only by that target, this README,
+the documents and the records, and rebuilt the same layouts (record 018). Under the release bars of `signoff run
+--release` the lane gives **SIGNOFF PASS** (28 checks), and the top gives
+**SIGNOFF FAIL** with 29 checks passing and the throughput goal failing, since
+those bars count its 'tool:' row as failed; so `make release` exits with an
+error while that row stands. The release run found nothing that the ordinary
+run had not. The hand-off views (`make handoff`) come from the release run's
+databases, and a fresh timing session on each delivered netlist, SPEF and
+stand-alone SDC gives the project's slack to 0.00 ps.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, outline goal in force) | 016 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass; the throughput goal is open under a 'tool:' row | 016 |
+| Release bars, both levels | SIGNOFF PASS | lane **SIGNOFF PASS** (28 checks); top **SIGNOFF FAIL**: 29 checks pass, the throughput goal's 'tool:' row fails | 018 |
 | Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +13.7 ps, top +30.5 ps (lanes by their views); flat +25.1 ps | 016 |
 | Hold at SS and FF, 10 ps uncertainty | met | lane +9.7 ps, top +9.2 ps at sign-off, both modes; flat +9.5 ps | 016 |
 | Throughput while rays wait in the pool | 8 box tests per cycle | 8.000000 at the testers (own run); 7.9968 at the node ports, the sign-off bench's figure (open, 'tool:' row) | 011, 016 |
@@ -68,7 +74,11 @@ waiting while the pool runs short (throughput is unaffected, a ray's latency
 is not bounded), the lane is about 1.5 times its cell estimate because setup
 and the box tester run at full rate, seven surviving mutants of the sign-off
 draws (five of the top's, two of the lane's) are equivalent only by argument
-(the command's prover was stopped by memory at the top, record 013), the
+(the command's prover was stopped by memory at the top, record 013, and again
+in the release run with the machine to itself, record 018; the equivalence
+checker gave no answer on one of them in 900 s), the sign-off command's RTL
+check of the lane rests 432 of its 34,952 compare points on random cycles (the
+flow's own proof of the placed lane leaves none out, record 018), the
 lane's stack mutant on the walk tmin is caught by the bench's watchdog only
 after the command's CPU limit, as a hang, and the static drop's feed model
 puts both rails' bumps at every grid site, 3 um apart, which 16 um pads
@@ -125,6 +135,7 @@ Other targets:
     make handoff-timing  # hand-off SDC timed against the project's constraints, within 3 ps
     make handoff-timing-bad  # that check and the supply pin check on bad inputs
     make -j 3 signoff # every level to GDS, the whole sign-off of each, and the own checks on the routed data
+    make release      # every level to GDS, then signoff run --release on the lane and on the top
     make throughput   # the workload with box tests counted at the lanes' testers, held to eight a cycle
     make picture      # the layout pictures of the placed and the routed top
 
@@ -132,4 +143,7 @@ Other targets:
 checks as soon as both flows are done, and logs each step's wall time in
 `build/signoff/steps.log`. With `SIGNOFF_RECORD=--record` it renews
 `runs/signoff.csv`. From a clean checkout it took 3 hours 23 minutes on a
-machine of 15 cores and 47 GB (record 016).
+machine of 15 cores and 47 GB (record 016). `make release` runs both flows,
+then the lane's and the top's release runs one after the other, at 14 jobs
+each (`SIGNOFF_RELEASE_CORES`); from a clean checkout it took 4 hours 10
+minutes on the same machine (record 018).
