@@ -119,8 +119,8 @@ fixed so that together they take 14 cores: sign-off at 4 jobs, the layout at
 8 threads, and the short tests at 2 (`CI_SIGNOFF_CORES`, `CI_FLOW_THREADS` and
 `CI_TEST_JOBS` change the split). Each step's log is kept in `build/ci/` and
 printed when the step fails. A rehearsal of `.ci/run` from a clean clone of commit
-aacea49, with an empty HOME and beside a release run of the lane, took 14
-minutes (852 s), which the sign-off group sets.
+14c564a, with an empty HOME and beside the own checks for its first ten
+minutes, took 43 minutes (2,564 s), which the sign-off group sets.
 
 Other targets:
 
