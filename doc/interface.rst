@@ -462,6 +462,72 @@ Addresses are byte addresses on ``apb_paddr`` and are decoded on all 12 bits.
      - others
      - 0
      - read 0
+   * - 0x010
+     - ``PERF_CONTROL``
+     - RW
+     - 0
+     - 0
+     - enable, the counters count while it is 1
+   * -
+     -
+     - W
+     - 1
+     - 0
+     - write 1 to clear both counters, reads 0
+   * -
+     -
+     - W
+     - 2
+     - 0
+     - write 1 to take a snapshot of both counters, reads 0
+   * -
+     -
+     -
+     - others
+     - 0
+     - read 0, writes ignored
+   * - 0x014
+     - ``PERF_STATUS``
+     - RO
+     - 0
+     - 0
+     - snapshot busy (written and not yet in ``PERF_BUSY`` and ``PERF_CYCLES``)
+   * -
+     -
+     -
+     - 1
+     - 0
+     - clear busy (written and not yet applied on the clk side)
+   * -
+     -
+     -
+     - others
+     - 0
+     - read 0
+   * - 0x018
+     - ``PERF_BUSY_LOW``
+     - RO
+     - 31:0
+     - 0
+     - busy tester cycles in the last snapshot, bits 31:0
+   * - 0x01C
+     - ``PERF_BUSY_HIGH``
+     - RO
+     - 11:0
+     - 0
+     - busy tester cycles in the last snapshot, bits 43:32
+   * - 0x020
+     - ``PERF_CYCLES_LOW``
+     - RO
+     - 31:0
+     - 0
+     - counted cycles in the last snapshot, bits 31:0
+   * - 0x024
+     - ``PERF_CYCLES_HIGH``
+     - RO
+     - 7:0
+     - 0
+     - counted cycles in the last snapshot, bits 39:32
 
 The block answers each access with zero wait states while the pclk logic is
 out of reset. An access to any other address reads 0 and returns
@@ -469,6 +535,8 @@ out of reset. An access to any other address reads 0 and returns
 effect. A read of ``ROOT``, ``NODE_BASE`` or ``POOL_WATERMARK`` returns the
 value held in the APB register, which can differ from the copy in use on the
 clk side.
+A write to ``PERF_STATUS`` or to one of the counter registers also returns
+``apb_pslverr`` and has no effect.
 ``STATUS`` returns the last snapshot received from the clk side. Its reset
 column gives the reset snapshot, which it reads after ``presetn`` until the
 first real snapshot arrives. Bit 17 shows a write only once the clk side holds
@@ -476,6 +544,13 @@ it, so a read of ``STATUS`` is sure to reflect a write to ``ROOT`` or
 ``NODE_BASE`` from 36 pclk cycles after the write's access phase (12 cycles for the crossing
 and a snapshot up to 24 cycles old). The timing of the crossing is given in
 the specification, section Configuration and status crossing.
+
+The counter registers return the last snapshot of the performance counters.
+To read them, write ``PERF_CONTROL`` with bit 2 set (and bit 0 as you want the
+enable), poll ``PERF_STATUS`` until bit 0 reads 0, then read the four counter
+registers in any order. The box-test rate is ``PERF_BUSY / (2 x PERF_CYCLES)``.
+The specification, section Performance counters, defines what the counters
+count, what each reset does to them and what they do at their top value.
 
 Formats
 =======
@@ -713,6 +788,12 @@ the period) outside the lane, node-fetch ports 550 ps and test ports 556 ps
      - clk
      - 778 ps
      - one-cycle pulse per freed slot
+   * - ``box_busy``
+     - out
+     - 1
+     - clk
+     - 778 ps
+     - the box tester was busy in the previous cycle, from a flop
    * - ``leaf_valid``
      - out
      - 1

@@ -478,6 +478,105 @@ arrived, which is at most 24 pclk cycles old.
 Both acknowledges simply follow their synchronized requests and are never
 reset. Of the two handshakes, ``presetn`` resets only the request flops.
 
+Performance counters
+====================
+
+Two counters in the clk domain measure the rate of box tests for bring-up and
+for the throughput target. Each lane reports on its ``box_busy`` output, from
+a flop, whether its box tester worked in the cycle before. A tester is busy in
+the cycle in which it takes a child's entry plane and in the cycle of its exit
+plane, so it is busy for exactly two cycles for each child, and a tester at
+its full rate of one child every two cycles is busy in every cycle.
+
+The counters count in the cycles in which rays wait in the refill path, that
+is, in which a ray has been accepted and has not yet reached its lane. Such a
+ray is in the pool's write stage, in a pool entry that has not been read
+toward the staging window, in a read that is under way, in the staging window
+or in the send register. In each such cycle, while counting is enabled:
+
+* ``PERF_CYCLES`` rises by one, and
+* ``PERF_BUSY`` rises by the number of lanes whose tester was busy in that
+  cycle, 0 to 16.
+
+The box tests are half of ``PERF_BUSY``, and the rate of box tests is
+``PERF_BUSY / (2 x PERF_CYCLES)``. Because a busy tester counts in every cycle
+of a child and not only in the cycle in which it takes it, a full rate reads
+exactly 8.000000 whatever the length of the window and the phases of the
+lanes.
+
+The top lines the lanes' reports up with the cycle of the waiting condition
+that they are counted against. A tester's busy cycle reaches the lane's
+``box_busy`` flop one cycle later and a register stage at the top one cycle
+after that, and the top adds up the 16 reports in a third stage. The waiting
+condition is delayed by three register stages to the same cycle. Both
+counters are updated in a fourth stage from the same enable. The counters and
+their pipeline drive nothing but the APB snapshot, so they are in no path of
+the function.
+
+``PERF_CYCLES`` has 40 bits and ``PERF_BUSY`` 44 bits, which last 1,221 s
+(more than 20 minutes) at 900 MHz and the full rate. When ``PERF_CYCLES``
+reaches its top value (all ones), both counters stop and hold their values
+until they are cleared, so their ratio stays exact. ``PERF_BUSY`` cannot
+overflow, because it rises by at most 16 in a cycle that ``PERF_CYCLES``
+counts.
+
+Counter control and snapshot crossing
+-------------------------------------
+
+You control the counters through ``PERF_CONTROL`` on the APB side. Its enable
+bit is a level that the clk side follows. Its clear and snapshot bits are
+commands. Writing 1 to either marks the command as pending, and the bit reads
+0. ``PERF_STATUS`` shows a command as busy from the write until it has
+completed.
+
+The commands cross in a third four-phase handshake on held data, through
+``rtu_sync`` wrappers in both directions, in the same way as the configuration
+and status. Whenever this handshake is idle, the pclk side loads the enable bit
+and the pending commands into its transfer registers, marks those commands as
+in flight and raises its request. It keeps doing so when no command is
+pending, so the clk side's copy of the enable is refreshed about every 6 pclk
+cycles. In the cycle in which the clk side's synchronized request is high and
+its acknowledge still low, the clk side:
+
+* loads both counters into its snapshot registers if the transfer holds a
+  snapshot,
+* clears both counters if it holds a clear, and
+* takes the transfer's enable.
+
+A snapshot and a clear in one transfer therefore give the values from before
+the clear. The clearing edge sets both counters to 0 and drops the counts of
+that cycle. The clk side raises its acknowledge one cycle later and holds its
+snapshot registers until the next snapshot. Once the pclk side sees the
+acknowledge, it copies the snapshot registers into ``PERF_BUSY`` and
+``PERF_CYCLES`` if the transfer held a snapshot, marks the commands of the
+transfer as done and drops its request. A snapshot is thus taken within
+12 pclk cycles of the write's access phase if the handshake was idle, and
+within 24 pclk cycles if a transfer was in flight. It can be read once
+``PERF_STATUS`` shows it done. Both counters in one snapshot come from the
+same clk cycle, and each register is read whole, so reads of the low and high
+words in any order give one consistent value.
+
+A snapshot or clear written while one of the same kind is already pending
+merges with it. One written while one is in flight waits as pending and goes
+with the next transfer, so it always sees counts from after its write.
+
+A clk reset alone clears both counters, the clk side's enable copy and the
+counters' pipeline. Like the other handshakes, the clk side still acknowledges
+every transfer during the reset and loads its snapshot registers if the
+transfer holds a snapshot, which then reads 0, but it applies no clear and no
+enable. After the reset the next transfer brings the enable back, no later
+than 12 pclk cycles after the reset ends at the pin, and counting starts again
+from 0. The pclk side keeps ``PERF_CONTROL`` and the last snapshot.
+
+A pclk reset alone returns ``PERF_CONTROL``, ``PERF_BUSY`` and ``PERF_CYCLES``
+to 0 and drops every pending and in-flight command. It resets only the
+handshake's request flop. The transfer registers, the synchronizers, the
+acknowledge and the clk side's snapshot registers are not reset, so a transfer
+in flight still completes on the clk side with the commands that it started
+with. After the reset the pclk side waits until the acknowledge is low, then
+sends the reset value of the enable, 0, and the clk side stops counting when
+it arrives. The counters keep their values.
+
 Refill path
 ===========
 
@@ -696,9 +795,9 @@ by itself would repeat its last transfer.
 Throughput
 ==========
 
-The target is eight box tests per cycle while the pool holds rays, measured at
-a resolution of 0.01. This is the peak of the 16 testers at one child every two
-cycles, so no tester may wait. The target applies under these conditions:
+The target is eight box tests per cycle while rays wait in the pool. This is
+the peak of the 16 testers at one child every two cycles, so no tester may
+wait. The target applies under these conditions:
 
 * every internal node of the scene has four children,
 * the node-cache bank presents the header beat 10 cycles after the cycle in
@@ -708,20 +807,20 @@ cycles, so no tester may wait. The target applies under these conditions:
   cycle, and
 * the pool holds rays that no lane has been sent.
 
-The testbench's sustained workload measures the figure as the number of child
-beats accepted by all lanes per cycle. The window starts 256 cycles after the
-first ray is accepted, and it counts the cycles in which at least
-16 x ``RAY_SLOTS`` + 32 rays are in the block. The lanes hold at most
-16 x ``RAY_SLOTS`` rays, and a few finished rays may still wait for their final
-record in the leaf path, so the pool then holds rays that no lane has taken. The
-testbench checks the total against the reference model's box-test count.
+The block measures the figure itself with its performance counters. The
+testbench's sustained workload enables the counters once the lanes have
+first held a full set of rays (16 x ``RAY_SLOTS``), as seen at the node ports,
+takes a snapshot after the last record, reads both counters over APB and
+prints ``FIGURE box_tests_per_cycle`` as ``PERF_BUSY / (2 x PERF_CYCLES)``
+with six decimals. The full rate reads exactly 8.000000.
 
-The testbench prints the figure as ``FIGURE box_tests_per_cycle`` with two
-decimals, a resolution of 0.01. More decimals would mean nothing, because its
-count of child beats accepted at the node ports also holds the beats still
-buffered in the lanes at the window edges, which moves the figure by up to a
-few hundredths. Over the whole sustained workload the raw count gave 7.998 to
-7.999 box tests per cycle.
+As a cross-check, the testbench also counts the child beats that the lanes
+accept at the node ports over its own window, the cycles in which the block
+has accepted more rays than the lanes have asked roots for while the lanes
+may hold a full set. The lanes take every child beat at once and hold up to
+four children in each of their slots, so this count can differ from the
+testers' count by at most 16 x ``RAY_SLOTS`` x 4 = 320 box tests. The
+counters' window holds every cycle of the testbench's window.
 
 Node loop
 ---------
