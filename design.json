@@ -24,6 +24,7 @@
     "rtl/rtu_leaf_writer.sv",
     "rtl/rtu_node_setup.sv",
     "rtl/rtu_plane_unit.sv",
+    "rtl/rtu_perf_counters.sv",
     "rtl/rtu_ray_pool.sv",
     "rtl/rtu_refill_arbiter.sv",
     "rtl/rtu_refill_butterfly.sv",

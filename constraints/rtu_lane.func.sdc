@@ -32,7 +32,7 @@ set outside [at_mean_arrival clk]
 
 # spine ports: the top keeps 70% of the period for its networks and wires
 set spine_inputs [get_ports {rst_n refill_valid refill_beat* refill_ray_id* refill_data* leaf_taken cfg_root* cfg_node_base*}]
-set spine_outputs [get_ports {slot_free leaf_valid leaf_final leaf_data*}]
+set spine_outputs [get_ports {slot_free box_busy leaf_valid leaf_final leaf_data*}]
 set_input_delay {*}$outside -max [expr {0.70 * $period}] $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
 set_output_delay {*}$outside -max [expr {0.70 * $period}] $spine_outputs

@@ -199,7 +199,8 @@ cleared and loaded again from the APB registers through the crossing. While
 the clk side is in reset it still acknowledges each configuration transfer,
 but it captures nothing. The pclk domain is not affected. APB accesses
 complete as usual during and after the clk reset, and the registers keep their
-values.
+values. The performance counters restart from 0 once the enable crosses
+again, as section Performance counters describes.
 
 Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,7 +222,9 @@ reset snapshot (idle and configuration pending set, occupancy 0) for about 3 to
 arrives.
 
 After ``presetn`` alone you must write ``ROOT``, ``NODE_BASE`` and
-``POOL_WATERMARK`` again before you send rays that rely on them.
+``POOL_WATERMARK`` again before you send rays that rely on them. The
+performance counters stop when the reset value of the enable arrives, and keep
+their counts.
 
 Data formats
 ============

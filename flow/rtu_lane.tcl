@@ -28,7 +28,7 @@ set pin_edges {
     cfg_root* cfg_node_base*
     refill_valid refill_beat* refill_ray_id* refill_data*
     clk
-    slot_free leaf_valid leaf_final leaf_data* leaf_taken
+    slot_free box_busy leaf_valid leaf_final leaf_data* leaf_taken
     scan_out*
   }
   north {

@@ -24,7 +24,15 @@ module rtu_apb_regs
 
   output logic        status_request,
   input  logic        status_acknowledge,
-  input  logic [13:0] status_data
+  input  logic [13:0] status_data,
+
+  output logic                       perf_request,
+  input  logic                       perf_acknowledge,
+  output logic                       perf_enable,
+  output logic                       perf_clear,
+  output logic                       perf_snapshot,
+  input  logic [PERF_BUSY_BITS-1:0]  perf_busy,
+  input  logic [PERF_CYCLE_BITS-1:0] perf_cycles
 );
 
   // STATUS before the first snapshot: idle, configuration pending
@@ -52,6 +60,22 @@ module rtu_apb_regs
   logic        status_start;
   logic        status_capture;
 
+  logic                       perf_enable_q;
+  logic                       clear_pending_q;
+  logic                       snapshot_pending_q;
+  logic                       clear_flight_q;
+  logic                       snapshot_flight_q;
+  logic                       perf_request_q;
+  logic                       perf_acknowledge_sync;
+  logic                       perf_start;
+  logic                       perf_capture;
+  logic                       control_write;
+  logic                       hold_enable_q;
+  logic                       hold_clear_q;
+  logic                       hold_snapshot_q;
+  logic [PERF_BUSY_BITS-1:0]  perf_busy_q;
+  logic [PERF_CYCLE_BITS-1:0] perf_cycles_q;
+
   logic        access;
   logic        write_enable;
   logic [31:0] read_value;
@@ -72,6 +96,27 @@ module rtu_apb_regs
       ADDR_POOL_WATERMARK: read_value = {6'd0, watermark_high_q, 6'd0, watermark_low_q};
       ADDR_STATUS: begin
         read_value = {12'd0, status_q[13:10], 6'd0, status_q[9:0]};
+        address_error = apb_pwrite;
+      end
+      ADDR_PERF_CONTROL: read_value = {31'd0, perf_enable_q};
+      ADDR_PERF_STATUS: begin
+        read_value = {30'd0, clear_pending_q | clear_flight_q, snapshot_pending_q | snapshot_flight_q};
+        address_error = apb_pwrite;
+      end
+      ADDR_PERF_BUSY_LOW: begin
+        read_value = perf_busy_q[31:0];
+        address_error = apb_pwrite;
+      end
+      ADDR_PERF_BUSY_HIGH: begin
+        read_value = 32'(perf_busy_q[PERF_BUSY_BITS-1:32]);
+        address_error = apb_pwrite;
+      end
+      ADDR_PERF_CYCLES_LOW: begin
+        read_value = perf_cycles_q[31:0];
+        address_error = apb_pwrite;
+      end
+      ADDR_PERF_CYCLES_HIGH: begin
+        read_value = 32'(perf_cycles_q[PERF_CYCLE_BITS-1:32]);
         address_error = apb_pwrite;
       end
       default: address_error = 1'b1;
@@ -177,5 +222,68 @@ module rtu_apb_regs
   end
 
   assign status_request = status_request_q;
+
+  // Take counter commands from PERF_CONTROL
+  assign control_write = write_enable & (apb_paddr == ADDR_PERF_CONTROL);
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      perf_enable_q <= 1'b0;
+    end else if (control_write) begin
+      perf_enable_q <= apb_pwdata[0];
+    end
+  end
+
+  // Send the enable and the pending commands whenever the handshake is idle
+  rtu_sync u_perf_acknowledge_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (perf_acknowledge),
+    .q     (perf_acknowledge_sync)
+  );
+
+  assign perf_start = presetn & ~perf_request_q & ~perf_acknowledge_sync;
+  assign perf_capture = perf_request_q & perf_acknowledge_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      perf_request_q <= 1'b0;
+      clear_pending_q <= 1'b0;
+      snapshot_pending_q <= 1'b0;
+      clear_flight_q <= 1'b0;
+      snapshot_flight_q <= 1'b0;
+    end else begin
+      perf_request_q <= perf_start | (perf_request_q & ~perf_acknowledge_sync);
+      clear_pending_q <= (clear_pending_q & ~perf_start) | (control_write & apb_pwdata[1]);
+      snapshot_pending_q <= (snapshot_pending_q & ~perf_start) | (control_write & apb_pwdata[2]);
+      clear_flight_q <= perf_start ? clear_pending_q : clear_flight_q & ~perf_capture;
+      snapshot_flight_q <= perf_start ? snapshot_pending_q : snapshot_flight_q & ~perf_capture;
+    end
+  end
+
+  // Hold the transfer until the next one, also through a reset
+  always_ff @(posedge pclk) begin
+    if (perf_start) begin
+      hold_enable_q <= perf_enable_q;
+      hold_clear_q <= clear_pending_q;
+      hold_snapshot_q <= snapshot_pending_q;
+    end
+  end
+
+  assign perf_request = perf_request_q;
+  assign perf_enable = hold_enable_q;
+  assign perf_clear = hold_clear_q;
+  assign perf_snapshot = hold_snapshot_q;
+
+  // Take the counters once the snapshot has arrived
+  always_ff @(posedge pclk) begin
+    if (!presetn) begin
+      perf_busy_q <= '0;
+      perf_cycles_q <= '0;
+    end else if (perf_capture && snapshot_flight_q) begin
+      perf_busy_q <= perf_busy;
+      perf_cycles_q <= perf_cycles;
+    end
+  end
 
 endmodule

@@ -26,7 +26,8 @@ module rtu_box_tester
   output logic [31:0] out_ref,
   output logic        out_hit,
   output logic [31:0] out_entry,
-  output logic [31:0] out_exit
+  output logic [31:0] out_exit,
+  output logic        busy
 );
 
   // Each plane unit takes the entry plane in the cycle of in_valid and the
@@ -73,6 +74,9 @@ module rtu_box_tester
       out_valid <= valid_far;
     end
   end
+
+  // busy in the entry and exit cycles of each child
+  assign busy = in_valid | valid_exit;
 
   // choose entry and exit planes by direction sign
   logic [23:0] q_entry;

@@ -15,6 +15,7 @@ module rtu_lane
   input  logic [8:0]                  refill_ray_id,
   input  logic [63:0]                 refill_data,
   output logic                        slot_free,
+  output logic                        box_busy,
   output logic                        leaf_valid,
   output logic                        leaf_final,
   output logic [63:0]                 leaf_data,
@@ -284,6 +285,8 @@ module rtu_lane
   logic [31:0] result_entry;
   logic [31:0] result_exit;
 
+  logic tester_busy;
+
   rtu_box_tester u_box_tester (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -308,8 +311,18 @@ module rtu_lane
     .out_ref     (result_reference),
     .out_hit     (result_hit),
     .out_entry   (result_entry),
-    .out_exit    (result_exit)
+    .out_exit    (result_exit),
+    .busy        (tester_busy)
   );
+
+  // report the tester's busy cycles to the spine
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      box_busy <= 1'b0;
+    end else begin
+      box_busy <= tester_busy;
+    end
+  end
 
   // sort the hits and fetch the nearest
   logic         request_space;

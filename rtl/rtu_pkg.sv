@@ -25,6 +25,16 @@ package rtu_pkg;
   localparam logic [11:0] ADDR_NODE_BASE = 12'h004;
   localparam logic [11:0] ADDR_POOL_WATERMARK = 12'h008;
   localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_PERF_CONTROL = 12'h010;
+  localparam logic [11:0] ADDR_PERF_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_PERF_BUSY_LOW = 12'h018;
+  localparam logic [11:0] ADDR_PERF_BUSY_HIGH = 12'h01C;
+  localparam logic [11:0] ADDR_PERF_CYCLES_LOW = 12'h020;
+  localparam logic [11:0] ADDR_PERF_CYCLES_HIGH = 12'h024;
+
+  // performance counter widths
+  localparam int PERF_CYCLE_BITS = 40;
+  localparam int PERF_BUSY_BITS = 44;
 
   // reset values
   localparam logic [9:0] WATERMARK_LOW_RESET = 10'd0;

@@ -18,7 +18,8 @@ module rtu_ray_pool
   input  logic [3:0]                 take,
   output logic [SEND_POSITIONS-1:0]  arrive,
   output logic [511:0]               bank_data,
-  output logic                       accept
+  output logic                       accept,
+  output logic                       waiting
 );
 
   // fill register
@@ -281,5 +282,8 @@ module rtu_ray_pool
   pool_window_room : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     4'(staged_count) + 4'(arrive_count) + 4'(plan_count) <= 4'(SEND_POSITIONS) + 4'(thermometer_count(take)));
 `endif
+
+  // rays held, written or being read, for the performance counters
+  assign waiting = fill_full | (pending != '0) | (plan_count != '0);
 
 endmodule

@@ -18,13 +18,15 @@ module rtu_refill_path
   output logic [15:0]   refill_valid,
   output logic [31:0]   refill_beat,
   output logic [143:0]  refill_ray_id,
-  output logic [1023:0] refill_data
+  output logic [1023:0] refill_data,
+  output logic          rays_waiting
 );
 
   // pool to window
   logic [SEND_POSITIONS-1:0]       arrive;
   logic [511:0]                    bank_data;
   logic                            accept;
+  logic                            pool_waiting;
 
   // window
   logic [2:0]                      staged_count;
@@ -69,7 +71,8 @@ module rtu_refill_path
     .take              (grant_total),
     .arrive            (arrive),
     .bank_data         (bank_data),
-    .accept            (accept)
+    .accept            (accept),
+    .waiting           (pool_waiting)
   );
 
   rtu_stage_window u_window (
@@ -253,5 +256,8 @@ module rtu_refill_path
       !(watch_now && qualified && age_now > 4'(BOUND_LAST_SEND)));
   end
 `endif
+
+  // rays accepted that have not reached their lane
+  assign rays_waiting = pool_waiting | (arrive != '0) | (staged_count != '0) | (send_valid != '0);
 
 endmodule

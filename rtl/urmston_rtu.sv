@@ -1,6 +1,8 @@
 // Urmston-RTU top level
 
-module urmston_rtu (
+module urmston_rtu
+  import rtu_pkg::*;
+(
   input  logic          clk,
   input  logic          rst_n,
   input  logic          pclk,
@@ -197,6 +199,14 @@ module urmston_rtu (
   logic        status_request;
   logic        status_acknowledge;
   logic [13:0] status_data;
+  logic                       perf_request;
+  logic                       perf_acknowledge;
+  logic                       perf_enable;
+  logic                       perf_clear;
+  logic                       perf_snapshot;
+  logic [PERF_BUSY_BITS-1:0]  perf_busy;
+  logic [PERF_CYCLE_BITS-1:0] perf_cycles;
+
   logic        cfg_ready;
   logic [31:0] cfg_root;
   logic [31:0] cfg_node_base;
@@ -207,6 +217,8 @@ module urmston_rtu (
   logic [1:0]    free_valid;
   logic [17:0]   free_id;
   logic [15:0]   slot_free;
+  logic [15:0]   box_busy;
+  logic          rays_waiting;
   logic [15:0]   refill_valid;
   logic [31:0]   refill_beat;
   logic [143:0]  refill_ray_id;
@@ -270,7 +282,14 @@ module urmston_rtu (
     .config_watermark_high (config_watermark_high),
     .status_request        (status_request),
     .status_acknowledge    (status_acknowledge),
-    .status_data           (status_data)
+    .status_data           (status_data),
+    .perf_request          (perf_request),
+    .perf_acknowledge      (perf_acknowledge),
+    .perf_enable           (perf_enable),
+    .perf_clear            (perf_clear),
+    .perf_snapshot         (perf_snapshot),
+    .perf_busy             (perf_busy),
+    .perf_cycles           (perf_cycles)
   );
 
   // Configuration copies on clk
@@ -294,6 +313,24 @@ module urmston_rtu (
     .watermark_high        (watermark_high)
   );
 
+  // Performance counters on clk
+  rtu_perf_counters #(
+    .CYCLE_BITS (PERF_CYCLE_BITS),
+    .BUSY_BITS  (PERF_BUSY_BITS)
+  ) u_perf_counters (
+    .clk              (clk),
+    .rst_n            (reset_spine_n_q),
+    .box_busy         (box_busy),
+    .rays_waiting     (rays_waiting),
+    .perf_request     (perf_request),
+    .perf_acknowledge (perf_acknowledge),
+    .perf_enable      (perf_enable),
+    .perf_clear       (perf_clear),
+    .perf_snapshot    (perf_snapshot),
+    .snapshot_busy    (perf_busy),
+    .snapshot_cycles  (perf_cycles)
+  );
+
   // Ray pool, arbiter and refill network
   rtu_refill_path u_refill_path (
     .clk            (clk),
@@ -310,7 +347,8 @@ module urmston_rtu (
     .refill_valid   (refill_valid),
     .refill_beat    (refill_beat),
     .refill_ray_id  (refill_ray_id),
-    .refill_data    (refill_data)
+    .refill_data    (refill_data),
+    .rays_waiting   (rays_waiting)
   );
 
   // Result network
@@ -369,6 +407,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[8:0]),
     .refill_data    (refill_data[63:0]),
     .slot_free      (slot_free[0]),
+    .box_busy       (box_busy[0]),
     .leaf_valid     (leaf_valid[0]),
     .leaf_final     (leaf_final[0]),
     .leaf_data      (leaf_data[63:0]),
@@ -397,6 +436,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[17:9]),
     .refill_data    (refill_data[127:64]),
     .slot_free      (slot_free[1]),
+    .box_busy       (box_busy[1]),
     .leaf_valid     (leaf_valid[1]),
     .leaf_final     (leaf_final[1]),
     .leaf_data      (leaf_data[127:64]),
@@ -425,6 +465,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[26:18]),
     .refill_data    (refill_data[191:128]),
     .slot_free      (slot_free[2]),
+    .box_busy       (box_busy[2]),
     .leaf_valid     (leaf_valid[2]),
     .leaf_final     (leaf_final[2]),
     .leaf_data      (leaf_data[191:128]),
@@ -453,6 +494,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[35:27]),
     .refill_data    (refill_data[255:192]),
     .slot_free      (slot_free[3]),
+    .box_busy       (box_busy[3]),
     .leaf_valid     (leaf_valid[3]),
     .leaf_final     (leaf_final[3]),
     .leaf_data      (leaf_data[255:192]),
@@ -481,6 +523,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[44:36]),
     .refill_data    (refill_data[319:256]),
     .slot_free      (slot_free[4]),
+    .box_busy       (box_busy[4]),
     .leaf_valid     (leaf_valid[4]),
     .leaf_final     (leaf_final[4]),
     .leaf_data      (leaf_data[319:256]),
@@ -509,6 +552,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[53:45]),
     .refill_data    (refill_data[383:320]),
     .slot_free      (slot_free[5]),
+    .box_busy       (box_busy[5]),
     .leaf_valid     (leaf_valid[5]),
     .leaf_final     (leaf_final[5]),
     .leaf_data      (leaf_data[383:320]),
@@ -537,6 +581,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[62:54]),
     .refill_data    (refill_data[447:384]),
     .slot_free      (slot_free[6]),
+    .box_busy       (box_busy[6]),
     .leaf_valid     (leaf_valid[6]),
     .leaf_final     (leaf_final[6]),
     .leaf_data      (leaf_data[447:384]),
@@ -565,6 +610,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[71:63]),
     .refill_data    (refill_data[511:448]),
     .slot_free      (slot_free[7]),
+    .box_busy       (box_busy[7]),
     .leaf_valid     (leaf_valid[7]),
     .leaf_final     (leaf_final[7]),
     .leaf_data      (leaf_data[511:448]),
@@ -593,6 +639,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[80:72]),
     .refill_data    (refill_data[575:512]),
     .slot_free      (slot_free[8]),
+    .box_busy       (box_busy[8]),
     .leaf_valid     (leaf_valid[8]),
     .leaf_final     (leaf_final[8]),
     .leaf_data      (leaf_data[575:512]),
@@ -621,6 +668,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[89:81]),
     .refill_data    (refill_data[639:576]),
     .slot_free      (slot_free[9]),
+    .box_busy       (box_busy[9]),
     .leaf_valid     (leaf_valid[9]),
     .leaf_final     (leaf_final[9]),
     .leaf_data      (leaf_data[639:576]),
@@ -649,6 +697,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[98:90]),
     .refill_data    (refill_data[703:640]),
     .slot_free      (slot_free[10]),
+    .box_busy       (box_busy[10]),
     .leaf_valid     (leaf_valid[10]),
     .leaf_final     (leaf_final[10]),
     .leaf_data      (leaf_data[703:640]),
@@ -677,6 +726,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[107:99]),
     .refill_data    (refill_data[767:704]),
     .slot_free      (slot_free[11]),
+    .box_busy       (box_busy[11]),
     .leaf_valid     (leaf_valid[11]),
     .leaf_final     (leaf_final[11]),
     .leaf_data      (leaf_data[767:704]),
@@ -705,6 +755,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[116:108]),
     .refill_data    (refill_data[831:768]),
     .slot_free      (slot_free[12]),
+    .box_busy       (box_busy[12]),
     .leaf_valid     (leaf_valid[12]),
     .leaf_final     (leaf_final[12]),
     .leaf_data      (leaf_data[831:768]),
@@ -733,6 +784,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[125:117]),
     .refill_data    (refill_data[895:832]),
     .slot_free      (slot_free[13]),
+    .box_busy       (box_busy[13]),
     .leaf_valid     (leaf_valid[13]),
     .leaf_final     (leaf_final[13]),
     .leaf_data      (leaf_data[895:832]),
@@ -761,6 +813,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[134:126]),
     .refill_data    (refill_data[959:896]),
     .slot_free      (slot_free[14]),
+    .box_busy       (box_busy[14]),
     .leaf_valid     (leaf_valid[14]),
     .leaf_final     (leaf_final[14]),
     .leaf_data      (leaf_data[959:896]),
@@ -789,6 +842,7 @@ module urmston_rtu (
     .refill_ray_id  (refill_ray_id[143:135]),
     .refill_data    (refill_data[1023:960]),
     .slot_free      (slot_free[15]),
+    .box_busy       (box_busy[15]),
     .leaf_valid     (leaf_valid[15]),
     .leaf_final     (leaf_final[15]),
     .leaf_data      (leaf_data[1023:960]),
