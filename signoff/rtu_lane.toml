@@ -21,7 +21,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["rst_n", "refill_*", "leaf_taken", "cfg_*", "slot_free", "leaf_valid", "leaf_final", "leaf_data*"]
+name = ["rst_n", "refill_*", "leaf_taken", "cfg_*", "slot_free", "box_busy", "leaf_valid", "leaf_final", "leaf_data*"]
 modes = ["func"]
 input_pct = [0.0, 70.0]
 output_pct = [0.0, 70.0]
