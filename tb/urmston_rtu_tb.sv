@@ -29,6 +29,28 @@ module urmston_rtu_tb;
   localparam int STATUS_BELOW_LOW = 18;
   localparam int STATUS_AT_HIGH = 19;
 
+  // performance counter registers, PERF_CONTROL bits and counter widths
+  localparam logic [11:0] REGISTER_PERF_CONTROL = 12'h010;
+  localparam logic [11:0] REGISTER_PERF_STATUS = 12'h014;
+  localparam logic [11:0] REGISTER_PERF_BUSY_LOW = 12'h018;
+  localparam logic [11:0] REGISTER_PERF_BUSY_HIGH = 12'h01C;
+  localparam logic [11:0] REGISTER_PERF_CYCLES_LOW = 12'h020;
+  localparam logic [11:0] REGISTER_PERF_CYCLES_HIGH = 12'h024;
+  localparam logic [31:0] PERF_ENABLE = 32'h1;
+  localparam logic [31:0] PERF_CLEAR = 32'h2;
+  localparam logic [31:0] PERF_SNAPSHOT = 32'h4;
+  localparam int PERF_BUSY_WIDTH = 44;
+  localparam int PERF_CYCLE_WIDTH = 40;
+
+  // pclk cycles from a counter command's write until PERF_STATUS may show it done
+  localparam int PERF_COMMAND_LIMIT = 24;
+
+  // one snapshot of both counters
+  typedef struct {
+    longint busy;
+    longint cycles;
+  } counts_t;
+
   // clocks and resets
   real period_ns = 1.111;
   logic clk = 1'b0;
@@ -461,6 +483,9 @@ module urmston_rtu_tb;
   longint window_cycles = 0;
   longint window_beats = 0;
   longint roots_fetched = 0;
+  longint surplus_cycles = 0;
+  longint window_early_cycles = 0;
+  logic counters_running = 1'b0;
   logic throughput_window = 1'b0;
 
   always @(posedge clk) begin
@@ -496,12 +521,14 @@ module urmston_rtu_tb;
     // through the pool on their way into empty slots.
     throughput_window = measuring && longint'(accepted_count) > roots_fetched &&
                         roots_fetched - longint'(finished_count) >= longint'(LANES * RAY_SLOTS);
+    // more rays in the block than the lanes hold, so that some wait outside them
+    if (accepted_count - finished_count > LANES * RAY_SLOTS)
+      surplus_cycles++;
     if (throughput_window) begin
       window_cycles++;
+      if (!counters_running)
+        window_early_cycles++;
       window_beats += longint'(beats);
-`ifdef TESTER_PROBE
-      count_tester_takes();
-`endif
     end
 
     // stop a run that makes no progress with work outstanding
@@ -572,6 +599,118 @@ module urmston_rtu_tb;
       note($sformatf("STATUS %08h: %s", status, what));
   endtask
 
+  // performance counters
+
+  // Poll PERF_STATUS until every written command has completed. The pclk side must finish
+  // a command within 24 pclk cycles of its write; the poll adds up to three cycles.
+  task automatic perf_wait(input string what);
+    logic [31:0] status;
+    realtime started;
+    started = $realtime;
+    do begin
+      apb_read(REGISTER_PERF_STATUS, status);
+    end while (status[1:0] != 2'b00 && $realtime - started < 4.0 * PCLK_PERIOD_NS * PERF_COMMAND_LIMIT);
+    if (status != 32'h0)
+      report($sformatf("PERF_STATUS %08h still busy %0.1f ns after %s", status, $realtime - started, what));
+    else if ($realtime - started > PCLK_PERIOD_NS * (PERF_COMMAND_LIMIT + 3))
+      report($sformatf("PERF_STATUS showed %s done only after %0.1f ns", what, $realtime - started));
+  endtask
+
+  // read both counters of the last snapshot, the high words first for one of them
+  task automatic perf_read(output counts_t counts);
+    logic [31:0] busy_low;
+    logic [31:0] busy_high;
+    logic [31:0] cycles_low;
+    logic [31:0] cycles_high;
+    apb_read(REGISTER_PERF_BUSY_HIGH, busy_high);
+    apb_read(REGISTER_PERF_BUSY_LOW, busy_low);
+    apb_read(REGISTER_PERF_CYCLES_LOW, cycles_low);
+    apb_read(REGISTER_PERF_CYCLES_HIGH, cycles_high);
+    if (busy_high[31:PERF_BUSY_WIDTH-32] != '0 || cycles_high[31:PERF_CYCLE_WIDTH-32] != '0)
+      report($sformatf("PERF_BUSY_HIGH %08h or PERF_CYCLES_HIGH %08h has bits above the counters", busy_high, cycles_high));
+    counts.busy = longint'({busy_high, busy_low});
+    counts.cycles = longint'({cycles_high, cycles_low});
+    if (counts.busy > longint'(LANES) * counts.cycles)
+      report($sformatf("PERF_BUSY %0d is more than %0d lanes in %0d cycles", counts.busy, LANES, counts.cycles));
+  endtask
+
+  // take a snapshot, keeping the enable as given, and read it
+  task automatic perf_snapshot(input logic enable, output counts_t counts, input string what);
+    apb_write(REGISTER_PERF_CONTROL, PERF_SNAPSHOT | 32'(enable));
+    perf_wait($sformatf("the snapshot %s", what));
+    perf_read(counts);
+    note($sformatf("snapshot %s: PERF_BUSY %0d, PERF_CYCLES %0d", what, counts.busy, counts.cycles));
+  endtask
+
+  task automatic perf_clear(input logic enable, input string what);
+    apb_write(REGISTER_PERF_CONTROL, PERF_CLEAR | 32'(enable));
+    perf_wait($sformatf("the clear %s", what));
+    note($sformatf("counters cleared %s, enable %0d", what, enable));
+  endtask
+
+  // check that a later snapshot has counted on from an earlier one
+  task automatic perf_expect_later(input counts_t earlier, input counts_t later, input string what);
+    if (later.cycles <= earlier.cycles || later.busy < earlier.busy)
+      report($sformatf("%s: PERF_BUSY %0d and PERF_CYCLES %0d after %0d and %0d, expected the count to go on",
+                       what, later.busy, later.cycles, earlier.busy, earlier.cycles));
+  endtask
+
+  task automatic perf_expect(input counts_t counts, input longint busy, input longint cycles, input string what);
+    if (counts.busy != busy || counts.cycles != cycles)
+      report($sformatf("%s: PERF_BUSY %0d and PERF_CYCLES %0d, expected %0d and %0d",
+                       what, counts.busy, counts.cycles, busy, cycles));
+  endtask
+
+  // Write a snapshot while another is pending or in flight, over a range of delays. One
+  // written while the first is in flight must wait for a transfer of its own, so PERF_STATUS
+  // stays busy past the first capture and PERF_CYCLES_LOW changes twice. Counting must be
+  // enabled with rays waiting throughout.
+  task automatic check_snapshot_in_flight();
+    counts_t previous;
+    counts_t counts;
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] last_low;
+    int updates;
+    int second_transfers;
+    int polls;
+
+    perf_snapshot(1'b1, previous, "before the repeated snapshots");
+    second_transfers = 0;
+    for (int delay = 0; delay < 8; delay++) begin
+      apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_SNAPSHOT);
+      repeat (delay) @(posedge pclk);
+      apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_SNAPSHOT);
+      apb_read(REGISTER_PERF_CYCLES_LOW, last_low);
+
+      // watch the captures until both writes are done
+      updates = 0;
+      polls = 0;
+      do begin
+        apb_read(REGISTER_PERF_STATUS, status);
+        apb_read(REGISTER_PERF_CYCLES_LOW, low);
+        if (low != last_low)
+          updates++;
+        last_low = low;
+        polls++;
+      end while (status[0] && polls < 2 * PERF_COMMAND_LIMIT);
+      if (status[0])
+        report($sformatf("second snapshot after %0d pclk cycles never completed", delay));
+      if (updates > 2)
+        report($sformatf("PERF_CYCLES_LOW changed %0d times for two snapshot writes", updates));
+      if (updates == 2)
+        second_transfers++;
+
+      perf_read(counts);
+      perf_expect_later(previous, counts, $sformatf("snapshot written %0d pclk cycles after another", delay));
+      previous = counts;
+    end
+    if (second_transfers == 0)
+      report("no snapshot written while another was in flight got a transfer of its own");
+    else
+      note($sformatf("%0d of 8 snapshots written behind another took a transfer of their own", second_transfers));
+  endtask
+
   // run steps
 
   task automatic wait_clk(input int cycles);
@@ -615,14 +754,41 @@ module urmston_rtu_tb;
 
   // check register reset values and error responses
   task automatic check_registers();
+    counts_t counts;
+
+    apb_expect(REGISTER_PERF_CONTROL, 32'h0);
+    apb_expect(REGISTER_PERF_STATUS, 32'h0);
+    perf_read(counts);
+    perf_expect(counts, 0, 0, "reset values");
     apb_expect(REGISTER_ROOT, 32'h0);
     apb_expect(REGISTER_NODE_BASE, 32'h0);
     apb_expect(REGISTER_WATERMARK, watermark_word(0, 512));
-    apb_expect_error(1'b0, 12'h010);
+    apb_expect_error(1'b0, 12'h028);
     apb_expect_error(1'b0, 12'hFFC);
     apb_expect_error(1'b0, 12'h001);
-    apb_expect_error(1'b1, 12'h010);
+    apb_expect_error(1'b0, 12'h011);
+    apb_expect_error(1'b1, 12'h028);
     apb_expect_error(1'b1, REGISTER_STATUS);
+
+    // counter registers are read-only
+    apb_expect_error(1'b1, REGISTER_PERF_STATUS);
+    apb_expect_error(1'b1, REGISTER_PERF_BUSY_LOW);
+    apb_expect_error(1'b1, REGISTER_PERF_BUSY_HIGH);
+    apb_expect_error(1'b1, REGISTER_PERF_CYCLES_LOW);
+    apb_expect_error(1'b1, REGISTER_PERF_CYCLES_HIGH);
+
+    // PERF_CONTROL ignores its upper bits, and commands read 0 and show busy until done
+    apb_write(REGISTER_PERF_CONTROL, 32'hFFFF_FFF8);
+    apb_expect(REGISTER_PERF_STATUS, 32'h0);
+    apb_expect(REGISTER_PERF_CONTROL, 32'h0);
+    apb_write(REGISTER_PERF_CONTROL, 32'hFFFF_FFFF);
+    apb_expect(REGISTER_PERF_STATUS, 32'h3);
+    apb_expect(REGISTER_PERF_CONTROL, 32'h1);
+    perf_wait("a clear and a snapshot");
+    perf_read(counts);
+    perf_expect(counts, 0, 0, "snapshot before any ray");
+    apb_write(REGISTER_PERF_CONTROL, 32'h0);
+    apb_expect(REGISTER_PERF_CONTROL, 32'h0);
     apb_write(REGISTER_WATERMARK, 32'hFFFF_FFFF);
     apb_expect(REGISTER_WATERMARK, 32'h03FF_03FF);
     wait_status(32'h000F_03FF, (32'b1 << STATUS_BELOW_LOW) | (32'b1 << STATUS_IDLE), "low watermark 1023 taken");
@@ -720,31 +886,69 @@ module urmston_rtu_tb;
   // runs
 
   task automatic run_workload();
+    counts_t counts;
     real figure;
+    real port_figure;
+    real difference;
     int short_lanes;
+
+    // Enable the counters with a clear once the lanes first hold a full set of rays, and
+    // write snapshots behind each other while they count.
     measuring = 1'b1;
-    run_rays(ray_stop);
+    fork
+      run_rays(ray_stop);
+      begin
+        wait (roots_fetched - longint'(finished_count) >= longint'(LANES * RAY_SLOTS));
+        note($sformatf("lanes hold %0d rays, counters cleared and enabled", LANES * RAY_SLOTS));
+        apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_CLEAR);
+        perf_wait("the clear at the window start");
+        counters_running = 1'b1;
+        check_snapshot_in_flight();
+      end
+    join
     measuring = 1'b0;
+
+    // rate from the counters
+    perf_snapshot(1'b1, counts, "after the last record");
+    if (counts.cycles == 0) begin
+      report("the counters counted no cycle");
+    end else begin
+      figure = real'(counts.busy) / (2.0 * real'(counts.cycles));
+      $display("FIGURE box_tests_per_cycle %0.6f", figure);
+      if (counts.busy < longint'(LANES) * counts.cycles)
+        report($sformatf("counters give %0.6f box tests per cycle, below the target of %0d", figure, LANES / 2));
+    end
+
+    // cross-check at the node ports over the bench's own window
     if (window_cycles == 0) begin
       report("the pool never held waiting rays, no throughput window");
     end else begin
-      figure = real'(window_beats) / real'(window_cycles);
-      note($sformatf("%0d child beats in a window of %0d cycles (%0.4f a cycle)", window_beats, window_cycles, figure));
-
-      $display("FIGURE box_tests_per_cycle %0.4f", figure);
-
-      // The testers take at most one child every two cycles each, LANES / 2 a cycle in
-      // all. The count at the ports differs from the testers' own count over the same
-      // window only by the child beats that the lanes hold untested at the window's edges,
-      // at most four children of one node in each slot. A port count below what that
-      // allows proves that the testers fell short of the target.
+      port_figure = real'(window_beats) / real'(window_cycles);
+      note($sformatf("%0d child beats at the node ports in a window of %0d cycles (%0.4f a cycle)",
+                     window_beats, window_cycles, port_figure));
       if (window_beats + longint'(LANES * RAY_SLOTS * 4) < longint'(LANES / 2) * window_cycles)
         report($sformatf("sustained rate %0.4f box tests per cycle at the node ports, below the target of %0d by more than the lanes can hold",
-                         figure, LANES / 2));
-`ifdef TESTER_PROBE
-      check_tester_takes();
-`endif
+                         port_figure, LANES / 2));
+
+      // The lanes take each child beat at once and hold up to four children a slot, so the
+      // counters' box tests and the port's beats differ by at most that many.
+      difference = real'(counts.busy) / 2.0 - real'(window_beats);
+      note($sformatf("counters %0.1f box tests in %0d cycles, node ports %0d beats in %0d cycles, %0.1f apart",
+                     real'(counts.busy) / 2.0, counts.cycles, window_beats, window_cycles, difference));
+      if (difference > real'(LANES * RAY_SLOTS * 4) || difference < -real'(LANES * RAY_SLOTS * 4))
+        report($sformatf("counters' %0.1f box tests and the ports' %0d child beats differ by more than %0d",
+                         real'(counts.busy) / 2.0, window_beats, LANES * RAY_SLOTS * 4));
+
+      // The enable reaches the clk side some cycles after the bench's window has opened, so
+      // only the window's cycles from the clear's completion on are sure to be counted.
+      note($sformatf("%0d cycles of the bench's window came before PERF_STATUS showed the clear done", window_early_cycles));
+      if (counts.cycles < window_cycles - window_early_cycles)
+        report($sformatf("PERF_CYCLES %0d is shorter than the bench's window of %0d cycles after the clear",
+                         counts.cycles, window_cycles - window_early_cycles));
     end
+`ifdef TESTER_PROBE
+    check_tester_busy(counts);
+`endif
 
     // With the pool full every lane must have filled all its slots at some point, and each
     // slot shows as its own tag at the node port.
@@ -763,6 +967,11 @@ module urmston_rtu_tb;
   task automatic run_clk_reset();
     int high;
     int low;
+    counts_t first;
+    counts_t second;
+    counts_t restarted;
+    counts_t last;
+    longint released_cycle;
     high = 6;
     low = 2;
 
@@ -771,7 +980,14 @@ module urmston_rtu_tb;
     set_watermarks(8, 96);
     ray_stop = case_rays;
     ray_enable = 1'b1;
+    perf_clear(1'b1, "before the traffic");
+
+    // counters going on before the reset
+    wait_mid_traffic(case_rays / 10);
+    perf_snapshot(1'b1, first, "in mid-traffic");
     wait_mid_traffic(case_rays / 5);
+    perf_snapshot(1'b1, second, "just before the clk reset");
+    perf_expect_later(first, second, "second snapshot in mid-traffic");
 
     // Lower the high watermark just before the reset. The clk side loses its copy in the
     // reset, so only a reload before ray_in_ready rises keeps the pool at this value.
@@ -793,9 +1009,15 @@ module urmston_rtu_tb;
     stall_allowed <= 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
+    released_cycle = cycle;
     note("rst_n released, ray offered and APB read in the first cycle after");
 
+    // PERF_CONTROL is kept, and the counters restart from 0
+    apb_expect(REGISTER_PERF_CONTROL, PERF_ENABLE);
     apb_expect(REGISTER_WATERMARK, watermark_word(low, high));
+    perf_snapshot(1'b1, restarted, "just after the clk reset");
+    if (restarted.cycles > cycle - released_cycle)
+      report($sformatf("PERF_CYCLES %0d only %0d cycles after the clk reset", restarted.cycles, cycle - released_cycle));
     check_high_watermark(high);
     wait_status(32'h000F_03FF, (32'b1 << STATUS_AT_HIGH) | 32'(high), "pool at the high watermark");
 
@@ -806,6 +1028,12 @@ module urmston_rtu_tb;
     run_rays(case_rays);
     if (lost_count == 0)
       report("the clk reset lost no ray");
+
+    // the enable came back with no write after the reset
+    perf_snapshot(1'b1, last, "after the rays of the clk reset run");
+    perf_expect_later(restarted, last, "counting after the clk reset");
+    if (last.cycles > cycle - released_cycle)
+      report($sformatf("PERF_CYCLES %0d in the %0d cycles since the clk reset", last.cycles, cycle - released_cycle));
     run_clk_reset_in_apb_reset();
   endtask
 
@@ -850,13 +1078,23 @@ module urmston_rtu_tb;
   task automatic run_apb_reset();
     int records_before;
     int accepted_before;
+    counts_t counted;
+    counts_t counts;
+    counts_t kept;
+    counts_t stopped;
+    longint surplus;
     ray_stop = case_rays - 16;
     ray_enable = 1'b1;
-    wait_mid_traffic(case_rays / 4);
+    perf_clear(1'b1, "before the traffic");
+    wait_mid_traffic(case_rays / 8);
+    perf_snapshot(1'b1, counted, "before the APB reset");
+    if (counted.cycles == 0)
+      report("the counters counted no cycle before the APB reset");
 
-    // reset the pclk domain alone while rays flow
+    // reset the pclk domain alone while rays flow, with a snapshot just written
     records_before = record_count;
     accepted_before = accepted_count;
+    apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_SNAPSHOT);
     note("presetn asserted");
     @(negedge pclk);
     presetn = 1'b0;
@@ -864,14 +1102,38 @@ module urmston_rtu_tb;
     if (record_count == records_before && accepted_count == accepted_before)
       report("rays stopped flowing during the APB reset");
 
-    // read the reset values from the first cycle after the reset
+    // read the reset values from the first cycle after the reset, and keep rays waiting
     presetn = 1'b1;
     note("presetn released, APB read in the first cycle after");
+    apb_expect(REGISTER_PERF_STATUS, 32'h0);
+    bank_freeze <= 1'b1;
+    stall_allowed <= 1'b1;
     apb_expect(REGISTER_ROOT, 32'h0);
     apb_expect(REGISTER_NODE_BASE, 32'h0);
     apb_expect(REGISTER_WATERMARK, watermark_word(0, 512));
     apb_write(REGISTER_ROOT, case_root);
     apb_write(REGISTER_NODE_BASE, bank_base);
+    apb_expect(REGISTER_PERF_CONTROL, 32'h0);
+    perf_read(counts);
+    perf_expect(counts, 0, 0, "counters after the APB reset");
+
+    // the enable of 0 stops the counters, which keep their values
+    perf_snapshot(1'b0, kept, "after the APB reset");
+    perf_expect_later(counted, kept, "counters kept through the APB reset");
+    surplus = surplus_cycles;
+    wait_clk(200);
+    perf_snapshot(1'b0, stopped, "200 cycles later with the enable off");
+    perf_expect(stopped, kept.busy, kept.cycles, "counters with the enable off");
+    if (surplus_cycles < surplus + 200)
+      report("rays did not wait outside the lanes with the enable off");
+
+    // enable again: the count goes on from the kept values
+    apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE);
+    wait_clk(200);
+    perf_snapshot(1'b1, counts, "with the enable back on");
+    perf_expect_later(stopped, counts, "counting on after the APB reset");
+    bank_freeze <= 1'b0;
+    stall_allowed <= 1'b0;
     run_rays(case_rays - 16);
 
     // send the last rays on the rewritten configuration
@@ -880,6 +1142,8 @@ module urmston_rtu_tb;
   endtask
 
   task automatic run_apb_busy();
+    counts_t counts;
+    counts_t cleared;
     int first_batch;
     logic [31:0] status;
     logic [31:0] new_base;
@@ -895,6 +1159,12 @@ module urmston_rtu_tb;
     ray_enable = 1'b1;
     check_high_watermark(20);
     wait_status(32'h000F_03FF, (32'b1 << STATUS_AT_HIGH) | 32'd20, "occupancy 20 at the high watermark");
+
+    // rays that have all reached their lanes do not wait, so nothing counts
+    perf_clear(1'b1, "with every ray in a lane");
+    wait_clk(200);
+    perf_snapshot(1'b1, counts, "with every ray in a lane");
+    perf_expect(counts, 0, 0, "counters with no ray waiting");
 
     // write a new root and node base with rays in flight
     note($sformatf("writing root %08h and node base %08h with rays in flight", case_beats, new_base));
@@ -919,6 +1189,17 @@ module urmston_rtu_tb;
     bank_beats = case_beats + int'(node_memory[case_root][121:120]) + 2;
     bank_forbidden = int'(case_root);
     run_rays(case_rays);
+
+    // a snapshot and a clear in one write give the values from before the clear
+    perf_snapshot(1'b1, counts, "after both batches");
+    if (counts.cycles == 0 || counts.busy == 0)
+      report("the counters counted nothing over both batches");
+    apb_write(REGISTER_PERF_CONTROL, PERF_CLEAR | PERF_SNAPSHOT);
+    perf_wait("a clear with a snapshot");
+    perf_read(cleared);
+    perf_expect(cleared, counts.busy, counts.cycles, "snapshot taken with the clear");
+    perf_snapshot(1'b0, cleared, "after the clear");
+    perf_expect(cleared, 0, 0, "counters after the clear");
   endtask
 
   task automatic run_drain();

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Own throughput run: the top-level testbench with the tester probe, which counts box
-# tests where the lanes' testers take them over the bench's throughput window and holds
-# them to eight a cycle. The second run lengthens the node latency, which must starve
-# the testers and fail.
+# Own throughput run: the top-level testbench with the tester probe, which counts the
+# testers' busy cycles over the counters' own window, holds the counters to it exactly and
+# both to eight box tests a cycle. The second run lengthens the node latency, which must
+# starve the testers and fail.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -37,7 +37,7 @@ fi
 
 failures=0
 
-# the sustained workload must pass, with the testers at eight box tests a cycle
+# the sustained workload must pass, with the counters equal to the testers at eight box tests a cycle
 $build/obj/urmston_rtu_tb +test=workload +period_ns=1.111 > $build/workload.log 2>&1
 status=$?
 last=$(grep -v '^- ' $build/workload.log | tail -n 1)
@@ -50,14 +50,15 @@ else
   failures=$((failures + 1))
 fi
 
-# bad input: node responses 40 cycles late starve the testers, which the probe must report
+# bad input: node responses 40 cycles late starve the testers, which both the counters and the probe must report
 $build/obj/urmston_rtu_tb +test=workload +node_latency=40 +period_ns=1.111 > $build/starved.log 2>&1
 last=$(grep -v '^- ' $build/starved.log | tail -n 1)
 grep -h "FIGURE" $build/starved.log
-if grep -q "testers took .* below the target" $build/starved.log && [ "$last" != "BENCH PASS" ]; then
-  echo "PASS  starved workload fails as it must"
+if grep -q "counters give .* below the target" $build/starved.log &&
+   grep -q "testers took .* below the target" $build/starved.log && [ "$last" != "BENCH PASS" ]; then
+  echo "PASS  starved workload fails on the counters and on the probe, as it must"
 else
-  echo "FAIL  starved workload was not caught: $last"
+  echo "FAIL  starved workload was not caught by both the counters and the probe: $last"
   failures=$((failures + 1))
 fi
 

@@ -1,38 +1,98 @@
-// Box tests counted where the lanes' testers take them, for the own throughput run
-// (tests/throughput/run.sh). Included into urmston_rtu_tb only with TESTER_PROBE defined;
-// the sign-off bench does not reach inside the design and counts at the node ports.
+// Tester busy cycles over the counters' window
 
-  longint window_tests = 0;
-  logic [LANES-1:0] tester_take;
+  // Each tester is busy in the cycle of a child's entry plane and in that of its exit plane.
+  logic [LANES-1:0] tester_busy;
 
-  assign tester_take[0] = dut.u_lane00.u_box_tester.in_valid;
-  assign tester_take[1] = dut.u_lane01.u_box_tester.in_valid;
-  assign tester_take[2] = dut.u_lane02.u_box_tester.in_valid;
-  assign tester_take[3] = dut.u_lane03.u_box_tester.in_valid;
-  assign tester_take[4] = dut.u_lane04.u_box_tester.in_valid;
-  assign tester_take[5] = dut.u_lane05.u_box_tester.in_valid;
-  assign tester_take[6] = dut.u_lane06.u_box_tester.in_valid;
-  assign tester_take[7] = dut.u_lane07.u_box_tester.in_valid;
-  assign tester_take[8] = dut.u_lane08.u_box_tester.in_valid;
-  assign tester_take[9] = dut.u_lane09.u_box_tester.in_valid;
-  assign tester_take[10] = dut.u_lane10.u_box_tester.in_valid;
-  assign tester_take[11] = dut.u_lane11.u_box_tester.in_valid;
-  assign tester_take[12] = dut.u_lane12.u_box_tester.in_valid;
-  assign tester_take[13] = dut.u_lane13.u_box_tester.in_valid;
-  assign tester_take[14] = dut.u_lane14.u_box_tester.in_valid;
-  assign tester_take[15] = dut.u_lane15.u_box_tester.in_valid;
+  assign tester_busy[0] = dut.u_lane00.u_box_tester.in_valid | dut.u_lane00.u_box_tester.valid_exit;
+  assign tester_busy[1] = dut.u_lane01.u_box_tester.in_valid | dut.u_lane01.u_box_tester.valid_exit;
+  assign tester_busy[2] = dut.u_lane02.u_box_tester.in_valid | dut.u_lane02.u_box_tester.valid_exit;
+  assign tester_busy[3] = dut.u_lane03.u_box_tester.in_valid | dut.u_lane03.u_box_tester.valid_exit;
+  assign tester_busy[4] = dut.u_lane04.u_box_tester.in_valid | dut.u_lane04.u_box_tester.valid_exit;
+  assign tester_busy[5] = dut.u_lane05.u_box_tester.in_valid | dut.u_lane05.u_box_tester.valid_exit;
+  assign tester_busy[6] = dut.u_lane06.u_box_tester.in_valid | dut.u_lane06.u_box_tester.valid_exit;
+  assign tester_busy[7] = dut.u_lane07.u_box_tester.in_valid | dut.u_lane07.u_box_tester.valid_exit;
+  assign tester_busy[8] = dut.u_lane08.u_box_tester.in_valid | dut.u_lane08.u_box_tester.valid_exit;
+  assign tester_busy[9] = dut.u_lane09.u_box_tester.in_valid | dut.u_lane09.u_box_tester.valid_exit;
+  assign tester_busy[10] = dut.u_lane10.u_box_tester.in_valid | dut.u_lane10.u_box_tester.valid_exit;
+  assign tester_busy[11] = dut.u_lane11.u_box_tester.in_valid | dut.u_lane11.u_box_tester.valid_exit;
+  assign tester_busy[12] = dut.u_lane12.u_box_tester.in_valid | dut.u_lane12.u_box_tester.valid_exit;
+  assign tester_busy[13] = dut.u_lane13.u_box_tester.in_valid | dut.u_lane13.u_box_tester.valid_exit;
+  assign tester_busy[14] = dut.u_lane14.u_box_tester.in_valid | dut.u_lane14.u_box_tester.valid_exit;
+  assign tester_busy[15] = dut.u_lane15.u_box_tester.in_valid | dut.u_lane15.u_box_tester.valid_exit;
 
-  // called in the cycles of the throughput window
-  task automatic count_tester_takes();
-    window_tests += longint'($countones(tester_take));
-  endtask
+  // Rebuild the counters from the tester cycles, the waiting condition and the command
+  // crossing. A transfer is taken in the clk cycle before the acknowledge rises. Each edge
+  // is worked out one cycle late, once that rise shows, and counts the tester cycle three
+  // cycles before it.
+  localparam longint PROBE_CYCLES_TOP = (longint'(1) << PERF_CYCLE_WIDTH) - 1;
 
-  // the testers' own count over the window, held to the target without tolerance
-  task automatic check_tester_takes();
+  int busy_history [4];
+  logic waiting_history [4];
+  logic probe_enable = 1'b0;
+  longint probe_busy = 0;
+  longint probe_cycles = 0;
+  longint probe_snapshot_busy = 0;
+  longint probe_snapshot_cycles = 0;
+  logic last_acknowledge = 1'b0;
+  logic last_reset_n = 1'b0;
+  logic last_enable = 1'b0;
+  logic last_clear = 1'b0;
+  logic last_snapshot = 1'b0;
+
+  initial begin
+    for (int stage = 0; stage < 4; stage++) begin
+      busy_history[stage] = 0;
+      waiting_history[stage] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    logic transfer;
+    logic count;
+
+    // the edge that ended the previous cycle
+    transfer = dut.perf_acknowledge === 1'b1 && last_acknowledge === 1'b0;
+    count = probe_enable && waiting_history[3] && probe_cycles != PROBE_CYCLES_TOP;
+    if (transfer && last_snapshot) begin
+      probe_snapshot_busy = last_reset_n ? probe_busy : 0;
+      probe_snapshot_cycles = last_reset_n ? probe_cycles : 0;
+    end
+    if (!last_reset_n || (transfer && last_clear)) begin
+      probe_busy = 0;
+      probe_cycles = 0;
+    end else if (count) begin
+      probe_busy += longint'(busy_history[3]);
+      probe_cycles++;
+    end
+    if (!last_reset_n)
+      probe_enable = 1'b0;
+    else if (transfer)
+      probe_enable = last_enable;
+
+    // this cycle, for the next edge
+    for (int stage = 3; stage > 0; stage--) begin
+      busy_history[stage] = busy_history[stage - 1];
+      waiting_history[stage] = waiting_history[stage - 1];
+    end
+    busy_history[0] = $countones(tester_busy);
+    waiting_history[0] = dut.rays_waiting === 1'b1;
+    last_acknowledge = dut.perf_acknowledge;
+    last_reset_n = dut.reset_spine_n_q === 1'b1;
+    last_enable = dut.perf_enable === 1'b1;
+    last_clear = dut.perf_clear === 1'b1;
+    last_snapshot = dut.perf_snapshot === 1'b1;
+  end
+
+  // the counters against the testers, and the testers against the target, both exactly
+  task automatic check_tester_busy(input counts_t counts);
     real rate;
-    rate = real'(window_tests) / real'(window_cycles);
+    rate = probe_snapshot_cycles > 0 ? real'(probe_snapshot_busy) / (2.0 * real'(probe_snapshot_cycles)) : 0.0;
     $display("FIGURE tester_box_tests_per_cycle %0.6f", rate);
-    note($sformatf("%0d box tests taken by the testers in a window of %0d cycles (%0.6f a cycle)", window_tests, window_cycles, rate));
-    if (window_tests < longint'(LANES / 2) * window_cycles)
+    note($sformatf("testers busy in %0d lane cycles over the counters' window of %0d cycles (%0.6f box tests a cycle)",
+                   probe_snapshot_busy, probe_snapshot_cycles, rate));
+    if (counts.busy != probe_snapshot_busy || counts.cycles != probe_snapshot_cycles)
+      report($sformatf("counters read PERF_BUSY %0d and PERF_CYCLES %0d, the testers were busy %0d in %0d cycles",
+                       counts.busy, counts.cycles, probe_snapshot_busy, probe_snapshot_cycles));
+    if (probe_snapshot_cycles == 0 || probe_snapshot_busy < longint'(LANES) * probe_snapshot_cycles)
       report($sformatf("testers took %0.6f box tests per cycle, below the target of %0d", rate, LANES / 2));
   endtask
