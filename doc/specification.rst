@@ -561,7 +561,18 @@ words in any order give one consistent value.
 
 A snapshot or clear written while one of the same kind is already pending
 merges with it. One written while one is in flight waits as pending and goes
-with the next transfer, so it always sees counts from after its write.
+with the next transfer, so it always sees counts from after its write. This
+also holds for a write in the pclk cycle in which a transfer starts: the
+transfer takes the commands that were pending before the write, and the
+written command stays pending for the next one.
+
+A snapshot holds the counts from before the edge at which the clk side takes
+its transfer. If the same transfer turns the enable off, the counters still
+count at that edge, so a later snapshot can exceed it by one counted cycle.
+The snapshot registers have no reset. They load only when a transfer holds a
+snapshot, and they load 0 while the clk side is in reset.
+
+If ``PERF_CYCLES`` reads 0, no cycle was counted and the rate is undefined.
 
 A clk reset alone clears both counters, the clk side's enable copy and the
 counters' pipeline. Like the other handshakes, the clk side still acknowledges
@@ -798,7 +809,7 @@ by itself would repeat its last transfer.
 Throughput
 ==========
 
-The target is eight box tests per cycle while rays wait in the pool. This is
+The target is eight box tests per cycle while the pool holds rays. This is
 the peak of the 16 testers at one child every two cycles, so no tester may
 wait. The target applies under these conditions:
 
@@ -808,14 +819,18 @@ wait. The target applies under these conditions:
   without gaps,
 * the scene's rate of leaf records stays below the leaf port's rate of one per
   cycle, and
-* the pool holds rays that no lane has been sent.
+* the pool holds rays that no lane has been sent, which needs a steady supply
+  of rays and a high watermark of at least 16 x ``RAY_SLOTS`` + 32.
 
 The block measures the figure itself with its performance counters. The
 testbench's sustained workload enables the counters once the lanes have
 first held a full set of rays (16 x ``RAY_SLOTS``), as seen at the node ports,
 takes a snapshot after the last record, reads both counters over APB and
 prints ``FIGURE box_tests_per_cycle`` as ``PERF_BUSY / (2 x PERF_CYCLES)``
-with six decimals. The full rate reads exactly 8.000000.
+with six decimals. The full rate reads exactly 8.000000. The counters give the
+target's figure only under the conditions above. With a low high watermark,
+for example, rays wait in transit while lanes have free slots, and the
+counters then read below 8.
 
 As a cross-check, the testbench also counts the child beats that the lanes
 accept at the node ports over its own window, the cycles in which the block
@@ -823,7 +838,10 @@ has accepted more rays than the lanes have asked roots for while the lanes
 may hold a full set. The lanes take every child beat at once and hold up to
 four children in each of their slots, so this count can differ from the
 testers' count by at most 16 x ``RAY_SLOTS`` x 4 = 320 box tests. The
-counters' window holds every cycle of the testbench's window.
+enable reaches the clk side some cycles after the testbench writes it, up to
+14 pclk cycles (63 clk cycles), so the counters leave out the first cycles of
+the testbench's window. Every later cycle of that window is a cycle in which
+rays wait in the refill path.
 
 Node loop
 ---------
