@@ -8,7 +8,11 @@ each fault that they could show with a failing case (R1 to R9). A second
 reading of the revised plan worked five more cases through it on paper,
 without running anything (S1 to S5). The plan was fixed after each reading,
 and the specification holds the fixes. A reading of the landed work found
-four more faults in its tests and scripts (C1, C2, C4 and C5), listed last.
+four more faults in its tests and scripts (C1, C2, C4 and C5). The
+performance counters were reviewed on their specification by a reviewer who
+had no part in them (T1 to T8, listed last). The review ran while their RTL
+was written, and its fixes went into the specification, the RTL and the
+testbench.
 
 Each finding names the testbench run, assertion or run record that covers it.
 
@@ -207,3 +211,66 @@ Each finding names the testbench run, assertion or run record that covers it.
      - ``scripts/bump_feeds.tcl`` derives them from the grid settings, and
        CI fails when the configuration differs.
      - ``make feeds-check`` and its bad input in CI
+   * - T1
+     - The testbench expected ``apb_pslverr`` at 0x010, which ``PERF_CONTROL``
+       now takes, so every run stopped in its register check.
+     - high
+     - The unmapped-address probe moved to an address that stays unmapped,
+       and the register check reads the reset value and access type of each
+       new register.
+     - register check at the start of every testbench run
+   * - T2
+     - The enable reaches the clk side up to 14 pclk cycles (63 clk cycles)
+       after the testbench writes it, so the counters miss the first cycles
+       of the testbench's window, and the node-port cross-check could then
+       exceed its bound of 320 box tests on a correct design.
+     - medium
+     - The specification states the delay. The testbench holds the counted
+       cycles to its window from the clear's completion on. The cross-check
+       bound stays, and its margin is an open item (-224 in the workload).
+     - workload run
+   * - T3
+     - With a high watermark of 24 the target's listed conditions hold, but
+       the lanes cannot be full, and the counters read at most about 3.4.
+     - medium
+     - The target keeps the requirement's wording, and its conditions name a
+       steady ray supply and a high watermark of at least 16 x ``RAY_SLOTS``
+       + 32. The counters give the target's figure only under them.
+     - specification, section Throughput; not run with a low watermark
+   * - T4
+     - The plan left open what happens to a ``PERF_CONTROL`` command written
+       in the pclk cycle in which a transfer starts, which is the first cycle
+       after ``presetn``. Clearing the pending bit at the start would lose it.
+     - medium
+     - The written command stays pending for the next transfer. The RTL
+       already kept it.
+     - rst_apb run, snapshot written in the first cycle after the reset
+   * - T5
+     - A snapshot written with the enable turned off takes the counts before
+       the edge at which the counters still count, so a later snapshot can
+       differ by one counted cycle.
+     - low
+     - The specification states it.
+     - APB crossing unit test (open, see the README)
+   * - T6
+     - The rate is undefined when ``PERF_CYCLES`` is 0.
+     - low
+     - The specification states it, and the testbench fails with a message
+       instead of printing a figure.
+     - workload run
+   * - T7
+     - The plan did not say that ``rst_n`` leaves the clk side's snapshot
+       registers alone. Resetting them could change held data while the pclk
+       side copies it.
+     - low
+     - The registers have no reset and load 0 when a snapshot is taken in
+       reset.
+     - rst_clk run; the crossing check of the sign-off
+   * - T8
+     - The lane's new flop changes the scan chain lengths in the
+       specification and the integration notes, and the change after the RTL
+       freeze needs its reason recorded.
+     - low
+     - The reason is recorded in run record 019. The chain figures are an
+       open item.
+     - scan check of the flow (open in the documents)

@@ -187,3 +187,4 @@ Records
 * `016 make signoff from a clean checkout, with the new top grid <016-make-signoff.rst>`_
 * `017 Release bars on the layouts of commit e58edd6 <017-release-runs.rst>`_
 * `018 Release run from a clean checkout <018-release-run.rst>`_
+* `019 Performance counters for the throughput goal <019-performance-counters.rst>`_

@@ -18,6 +18,32 @@ along the north and south edges hold the buffers of the node fetch ports.
 
 ## Status
 
+**Release 1.1 is in progress and not signed off.** It adds performance
+counters that measure the box-test rate inside the block, so that the
+throughput goal no longer rests on a count at the node ports (specification,
+section Performance counters; record 019). At this commit the testbench's
+workload reads 8.000000 box tests per cycle from the counters over 5,033
+counted cycles, and all 12 testbench runs and the own throughput run pass.
+Both levels were built and signed off once in a scratch folder from commit
+9f4563a (record 019), with these items open:
+
+* the lane's DRC shows one V0.M1.AUX.3 marker at a router pin access, which
+  the top shows again in each lane that its windows draw,
+* the counters' window is 5,033 cycles, 30 fewer than record 011's, because
+  the enable needs up to 14 pclk cycles to cross,
+* the static drop still uses the feed model with both rails at every bump
+  site; an interleaved bump map, one rail a site, gave 2.54% on VSS at the
+  north leaf writer SRAM with M9 pairs at 43.632 um, against 2.0%, and is not
+  merged,
+* the CI time (2,564 s at 14c564a, 852 s at aacea49): nothing that CI runs
+  changed between those commits, and the mutant check's prover is the one
+  step whose time depends on free memory, which it needs about 31 GB of; this
+  is not yet shown by a run,
+* the scan chain figures of the specification and the integration notes
+  predate the lane's new flop, and `make signoff`, `make release` and the
+  hand-off views have not run on the new design.
+
+The rest of this section describes **Release 1.0**, built from commit e58edd6.
 Figures come from `make -j 3 signoff` on a clean checkout of commit e58edd6
 (record 016), unless a row names another run. The RTL is frozen at commit
 2df13c6, and the outline at 773.28 x 395.28 um with lanes of 82.944 x
