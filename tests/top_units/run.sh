@@ -57,9 +57,16 @@ fi
 
 if build_bench tb_apb_crossing \
     "$rtl/rtu_pkg.sv" "$rtl/rtu_sync.sv" "$rtl/rtu_reset_sync.sv" "$rtl/rtu_apb_regs.sv" \
-    "$rtl/rtu_config_sync.sv" "$root/tests/top_units/tb_apb_crossing.sv"; then
+    "$rtl/rtu_config_sync.sv" "$rtl/rtu_perf_counters.sv" "$root/tests/top_units/tb_apb_crossing.sv"; then
   for seed in $(seq 1 "$seeds"); do
     run_bench tb_apb_crossing "$seed"
+  done
+fi
+
+if build_bench tb_perf_counters \
+    "$rtl/rtu_pkg.sv" "$rtl/rtu_sync.sv" "$rtl/rtu_perf_counters.sv" "$root/tests/top_units/tb_perf_counters.sv"; then
+  for seed in $(seq 1 "$seeds"); do
+    run_bench tb_perf_counters "$seed"
   done
 fi
 

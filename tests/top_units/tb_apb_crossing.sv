@@ -36,6 +36,13 @@ module tb_apb_crossing;
   logic        status_request;
   logic        status_acknowledge;
   logic [13:0] status_data;
+  logic        perf_request;
+  logic        perf_acknowledge;
+  logic        perf_enable;
+  logic        perf_clear;
+  logic        perf_snapshot;
+  logic [PERF_BUSY_BITS-1:0]  perf_busy;
+  logic [PERF_CYCLE_BITS-1:0] perf_cycles;
 
   logic [9:0]  occupancy = '0;
   logic        leaf_empty = 1'b1;
@@ -83,7 +90,29 @@ module tb_apb_crossing;
     .config_watermark_high (config_watermark_high),
     .status_request        (status_request),
     .status_acknowledge    (status_acknowledge),
-    .status_data           (status_data)
+    .status_data           (status_data),
+    .perf_request          (perf_request),
+    .perf_acknowledge      (perf_acknowledge),
+    .perf_enable           (perf_enable),
+    .perf_clear            (perf_clear),
+    .perf_snapshot         (perf_snapshot),
+    .perf_busy             (perf_busy),
+    .perf_cycles           (perf_cycles)
+  );
+
+  // counters with every lane busy and rays always waiting
+  rtu_perf_counters u_perf_counters (
+    .clk              (clk),
+    .rst_n            (reset_spine_n_q),
+    .box_busy         ('1),
+    .rays_waiting     (1'b1),
+    .perf_request     (perf_request),
+    .perf_acknowledge (perf_acknowledge),
+    .perf_enable      (perf_enable),
+    .perf_clear       (perf_clear),
+    .perf_snapshot    (perf_snapshot),
+    .snapshot_busy    (perf_busy),
+    .snapshot_cycles  (perf_cycles)
   );
 
   rtu_config_sync u_config_sync (
@@ -337,6 +366,8 @@ module tb_apb_crossing;
     logic [31:0] value;
     logic        error;
     logic [31:0] busy_root;
+    logic [31:0] busy_low;
+    logic [31:0] cycles_low;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
@@ -356,8 +387,41 @@ module tb_apb_crossing;
     check_status(1'b0);
     $display("power-up reset checked");
 
+    // Counter registers: reset values, read-only ones, and a snapshot of a full rate
+    check_register(ADDR_PERF_CONTROL, '0);
+    check_register(ADDR_PERF_STATUS, '0);
+    check_register(ADDR_PERF_BUSY_LOW, '0);
+    check_register(ADDR_PERF_CYCLES_LOW, '0);
+    for (int address = 'h14; address <= 'h24; address += 4) begin
+      apb_transfer(1'b1, 12'(address), 32'hFFFF_FFFF, value, error);
+      if (!error) fail($sformatf("write to read-only %03h gave no pslverr", address));
+    end
+    write_register(ADDR_PERF_CONTROL, 32'h3);
+    check_register(ADDR_PERF_STATUS, 32'h2);
+    wait_pclk(30);
+    check_register(ADDR_PERF_STATUS, '0);
+    write_register(ADDR_PERF_CONTROL, 32'h0);
+    wait_pclk(30);
+    write_register(ADDR_PERF_CONTROL, 32'h4);
+    wait_pclk(30);
+    check_register(ADDR_PERF_STATUS, '0);
+    apb_transfer(1'b0, ADDR_PERF_BUSY_LOW, '0, busy_low, error);
+    apb_transfer(1'b0, ADDR_PERF_CYCLES_LOW, '0, cycles_low, error);
+    if (cycles_low == 0 || busy_low != 16 * cycles_low)
+      fail($sformatf("full-rate snapshot gave busy %0d in %0d cycles", busy_low, cycles_low));
+
+    // with the enable off a second snapshot reads the same
+    write_register(ADDR_PERF_CONTROL, 32'h4);
+    wait_pclk(30);
+    apb_transfer(1'b0, ADDR_PERF_CYCLES_LOW, '0, cycles_low, error);
+    write_register(ADDR_PERF_CONTROL, 32'h4);
+    wait_pclk(30);
+    check_register(ADDR_PERF_CYCLES_LOW, cycles_low);
+    check_register(ADDR_PERF_BUSY_LOW, busy_low);
+    $display("counter registers checked, %0d cycles counted", cycles_low);
+
     // Error responses
-    apb_transfer(1'b0, 12'h010, '0, value, error);
+    apb_transfer(1'b0, 12'h028, '0, value, error);
     if (!error || value != '0) fail($sformatf("unmapped read gave %08h, pslverr %b", value, error));
     apb_transfer(1'b0, 12'h002, '0, value, error);
     if (!error) fail("misaligned read gave no pslverr");
