@@ -10,7 +10,8 @@ without running anything (S1 to S5). The plan was fixed after each reading,
 and the specification holds the fixes. A reading of the landed work found
 four more faults in its tests and scripts (C1, C2, C4 and C5). The
 performance counters were reviewed on their specification by a reviewer who
-had no part in them (T1 to T8, listed last). The review ran while their RTL
+had no part in them (T1 to T8), and a second reading by another reviewer
+found six more (T9 to T14), listed last. The review ran while their RTL
 was written, and its fixes went into the specification, the RTL and the
 testbench.
 
@@ -274,3 +275,44 @@ Each finding names the testbench run, assertion or run record that covers it.
      - The reason is recorded in run record 019. The chain figures are an
        open item.
      - scan check of the flow (open in the documents)
+   * - T9
+     - No test of the top level can reach the cycle counter's top value,
+       about 10^12 cycles, so the stop rule is tested only at small widths.
+     - medium
+     - The unit bench runs the counters at 6 and 10 bits into their top
+       value. At the top level this stays open.
+     - ``tests/top_units/run.sh``, tb_perf_counters
+   * - T10
+     - A source that keeps only a few rays in the pool leaves high lanes
+       short of rays under the lowest-first grant while rays still count as
+       waiting, so the counters read below 8 with the target's other
+       conditions met.
+     - medium
+     - The target's conditions name a steady supply and a high watermark of
+       at least 16 x ``RAY_SLOTS`` + 32, as for T3.
+     - specification, section Throughput; not run with a sparse source
+   * - T11
+     - The enable can arrive later than the crossing bound suggests, and the
+       window's early cycles exceed the cross-check's 320 tests in the worst
+       case.
+     - low
+     - As T2.
+     - workload run
+   * - T12
+     - A snapshot that completes between the reads of a low and a high word
+       gives a value made of two snapshots.
+     - low
+     - The specification tells you to write no new snapshot until all four
+       registers are read.
+     - specification, section Counter control and snapshot crossing
+   * - T13
+     - The reset and crossing sections still spoke of two handshakes.
+     - low
+     - They now say three.
+     - specification
+   * - T14
+     - ``PERF_STATUS`` bit 1 clears when the pclk side sees the acknowledge,
+       also for a clear that a clk reset dropped.
+     - low
+     - The interface description says so.
+     - apb_busy and rst_clk runs

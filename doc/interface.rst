@@ -497,7 +497,8 @@ Addresses are byte addresses on ``apb_paddr`` and are decoded on all 12 bits.
      -
      - 1
      - 0
-     - clear busy (written and not yet applied on the clk side)
+     - clear busy (written and not yet acknowledged by the clk side; a clear
+       that arrives while the clk side is in reset has no effect)
    * -
      -
      -

@@ -206,7 +206,7 @@ Reset of the pclk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``presetn`` returns the APB registers to their reset values and holds
-``apb_pready`` low. Of the two handshakes, it resets only the request flops on
+``apb_pready`` low. Of the three handshakes, it resets only the request flops on
 the pclk side. The registers that hold the data of a configuration transfer,
 the crossing's synchronizers and both acknowledges are not reset, so a
 transfer in progress completes with the values it started with. After the
@@ -479,7 +479,7 @@ capture on the pclk side. A ``STATUS`` read returns the last snapshot that has
 arrived, which is at most 24 pclk cycles old.
 
 Both acknowledges simply follow their synchronized requests and are never
-reset. Of the two handshakes, ``presetn`` resets only the request flops.
+reset. Of the three handshakes, ``presetn`` resets only the request flops.
 
 Performance counters
 ====================
@@ -556,8 +556,9 @@ transfer as done and drops its request. A snapshot is thus taken within
 12 pclk cycles of the write's access phase if the handshake was idle, and
 within 24 pclk cycles if a transfer was in flight. It can be read once
 ``PERF_STATUS`` shows it done. Both counters in one snapshot come from the
-same clk cycle, and each register is read whole, so reads of the low and high
-words in any order give one consistent value.
+same clk cycle. Reads of the low and high words in any order give one
+consistent value as long as no snapshot completes between them, so write no
+new snapshot until you have read all four registers.
 
 A snapshot or clear written while one of the same kind is already pending
 merges with it. One written while one is in flight waits as pending and goes
