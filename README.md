@@ -35,10 +35,9 @@ Both levels were built and signed off once in a scratch folder from commit
   site; an interleaved bump map, one rail a site, gave 2.54% on VSS at the
   north leaf writer SRAM with M9 pairs at 43.632 um, against 2.0%, and is not
   merged,
-* the CI time (2,564 s at 14c564a, 852 s at aacea49): nothing that CI runs
-  changed between those commits, and the mutant check's prover is the one
-  step whose time depends on free memory, which it needs about 31 GB of; this
-  is not yet shown by a run,
+* the CI time: 545 s at 561fc7d, against 2,564 s at 14c564a, which varies
+  with the memory left for the mutant check's prover (section Building and
+  testing); CI's arrangement is unchanged,
 * the scan chain figures of the specification and the integration notes
   predate the lane's new flop, and `make signoff`, `make release` and the
   hand-off views have not run on the new design.
@@ -144,9 +143,16 @@ both levels. The steps run in three groups side by side, with their threads
 fixed so that together they take 14 cores: sign-off at 4 jobs, the layout at
 8 threads, and the short tests at 2 (`CI_SIGNOFF_CORES`, `CI_FLOW_THREADS` and
 `CI_TEST_JOBS` change the split). Each step's log is kept in `build/ci/` and
-printed when the step fails. A rehearsal of `.ci/run` from a clean clone of commit
-14c564a, with an empty HOME and beside the own checks for its first ten
-minutes, took 43 minutes (2,564 s), which the sign-off group sets.
+printed when the step fails. A rehearsal of `.ci/run` from a clean clone of
+commit 561fc7d, with an empty HOME, took 9 minutes (545 s), which the sign-off
+group sets (bench 109 s, coverage 143 s, mutants 541 s). One rehearsal at
+commit 14c564a took 43 minutes (2,564 s), with no change to what CI runs
+since commit aacea49 (852 s). The mutant check's equivalence prover, a single
+process that grows past 30 GB, is the one step whose time depends on the
+machine's free memory: when the kernel stops it, the check judges the
+survivors without proofs and CI takes about 9 minutes, and when it is left to
+run, CI can take about 40 minutes. That explanation rests on the logs of
+later runs, not on the 14c564a run, whose step logs were not kept.
 
 Other targets:
 
