@@ -971,6 +971,7 @@ module urmston_rtu_tb;
     counts_t second;
     counts_t restarted;
     counts_t last;
+    counts_t kept;
     longint released_cycle;
     high = 6;
     low = 2;
@@ -1003,6 +1004,12 @@ module urmston_rtu_tb;
     // read over APB while the clk domain is in reset
     apb_expect(REGISTER_WATERMARK, watermark_word(low, high));
     wait_clk(4);
+
+    // the pclk side keeps the last snapshot, and one taken in the reset reads 0
+    perf_read(kept);
+    perf_expect(kept, second.busy, second.cycles, "snapshot kept in the clk reset");
+    perf_snapshot(1'b1, kept, "in the clk reset");
+    perf_expect(kept, 0, 0, "snapshot taken in the clk reset");
 
     // keep rays from finishing so that the watermark shows
     bank_freeze <= 1'b1;
