@@ -38,6 +38,11 @@ Both levels were built and signed off once in a scratch folder from commit
 * the CI time: 545 s at 561fc7d, against 2,564 s at 14c564a, which varies
   with the memory left for the mutant check's prover (section Building and
   testing); CI's arrangement is unchanged,
+* the new testbench checks were seen to fail on injected faults outside the
+  repository, except that the counters keeping their values through a pclk
+  reset was not shown failing, a clk-side enable surviving a clk reset is
+  caught only by the counters' unit bench, and the counter stop at the top
+  value is tested only at small widths in that unit bench,
 * the scan chain figures of the specification and the integration notes
   predate the lane's new flop, and `make signoff`, `make release` and the
   hand-off views have not run on the new design.
