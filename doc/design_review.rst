@@ -11,7 +11,8 @@ and the specification holds the fixes. A reading of the landed work found
 four more faults in its tests and scripts (C1, C2, C4 and C5). The
 performance counters were reviewed on their specification by a reviewer who
 had no part in them (T1 to T8), and a second reading by another reviewer
-found six more (T9 to T14), listed last. The review ran while their RTL
+found six more (T9 to T14). The first build of the counters (record 019)
+showed one more fault in the workload run (T15), listed last. The review ran while their RTL
 was written, and its fixes went into the specification, the RTL and the
 testbench.
 
@@ -316,3 +317,20 @@ Each finding names the testbench run, assertion or run record that covers it.
      - low
      - The interface description says so.
      - apb_busy and rst_clk runs
+   * - T15
+     - The workload enables the counters when the lanes first hold a full set
+       of rays at the node ports. The enable reaches the clk side up to
+       14 pclk cycles after the write, so the counted window (5,033 cycles)
+       starts after the port window of the throughput target (5,063 cycles)
+       and is narrower than it. No APB write can start the counters at a
+       chosen clk cycle.
+     - medium
+     - ``PERF_CONTROL`` bit 3, full start: after the enable and after each
+       clear the clk side starts counting in the first cycle in which every
+       lane slot holds or has been granted a ray, which comes no later than
+       the full set at the ports. The workload arms the counters before the
+       first ray.
+     - workload run (counted cycles against the port window); own
+       throughput run (the probe's window follows the full start, counts
+       equal); counters' unit bench (full start cases); APB crossing bench
+       (bit 3 read back and reset)

@@ -482,6 +482,13 @@ Addresses are byte addresses on ``apb_paddr`` and are decoded on all 12 bits.
      - write 1 to take a snapshot of both counters, reads 0
    * -
      -
+     - RW
+     - 3
+     - 0
+     - full start: after the enable and after each clear, start counting in
+       the first cycle in which every lane slot holds or has been granted a ray
+   * -
+     -
      -
      - others
      - 0
@@ -547,8 +554,10 @@ and a snapshot up to 24 cycles old). The timing of the crossing is given in
 the specification, section Configuration and status crossing.
 
 The counter registers return the last snapshot of the performance counters.
-To read them, write ``PERF_CONTROL`` with bit 2 set (and bit 0 as you want the
-enable), poll ``PERF_STATUS`` until bit 0 reads 0, then read the four counter
+To measure from the cycle in which the lanes first hold a full set of rays,
+write ``PERF_CONTROL`` with bits 0, 1 and 3 set before the rays arrive. To
+read the counters, write ``PERF_CONTROL`` with bit 2 set (and bits 0 and 3 as
+you want them kept), poll ``PERF_STATUS`` until bit 0 reads 0, then read the four counter
 registers in any order. The box-test rate is ``PERF_BUSY / (2 x PERF_CYCLES)``.
 The specification, section Performance counters, defines what the counters
 count, what each reset does to them and what they do at their top value.

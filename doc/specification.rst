@@ -516,6 +516,29 @@ counters are updated in a fourth stage from the same enable. The counters and
 their pipeline drive nothing but the APB snapshot, so they are in no path of
 the function.
 
+Full start
+----------
+
+A command over APB reaches the clk side some tens of clk cycles after the
+condition that prompted it, so software cannot start the counters at a chosen
+clk cycle. With ``PERF_CONTROL`` bit 3 (full start) set, the clk side starts
+them itself: after the enable turns on, and after each clear, the counters
+wait until the first cycle in which every slot of every lane holds a ray or
+has been granted one, which is the cycle of the refill arbiter's last grant
+into a full set of 80 rays. From that cycle on they count as described above,
+until the enable turns off or the next clear, after which they wait for such a
+cycle again. The lanes-full condition goes through the same three register
+stages as the waiting condition, so the first counted cycle is that cycle
+itself. Since the grant comes before the ray reaches its lane and asks for its
+root, the counters start no later than the first cycle in which the lanes, as
+seen at the node ports, hold a full set of rays.
+
+With bit 3 clear, the counters count from the cycle in which the enable
+arrives, as before. The clk side takes bit 3 with the enable in every
+transfer, so changing bit 3 while the counters have already started does not
+stop them, and setting it while they are enabled and not yet started makes
+them wait for the lanes-full cycle.
+
 ``PERF_CYCLES`` has 40 bits and ``PERF_BUSY`` 44 bits, which last 1,221 s
 (more than 20 minutes) at 900 MHz and the full rate. When ``PERF_CYCLES``
 reaches its top value (all ones), both counters stop and hold their values
@@ -527,7 +550,7 @@ Counter control and snapshot crossing
 -------------------------------------
 
 You control the counters through ``PERF_CONTROL`` on the APB side. Its enable
-bit is a level that the clk side follows. Its clear and snapshot bits are
+bit and its full start bit are levels that the clk side follows. Its clear and snapshot bits are
 commands. Writing 1 to either marks the command as pending, and the bit reads
 0. ``PERF_STATUS`` shows a command as busy from the write until it has
 completed.
@@ -544,7 +567,7 @@ its acknowledge still low, the clk side:
 * loads both counters into its snapshot registers if the transfer holds a
   snapshot,
 * clears both counters if it holds a clear, and
-* takes the transfer's enable.
+* takes the transfer's enable and full start bit.
 
 A snapshot and a clear in one transfer therefore give the values from before
 the clear. The clearing edge sets both counters to 0 and drops the counts of
@@ -575,8 +598,8 @@ snapshot, and they load 0 while the clk side is in reset.
 
 If ``PERF_CYCLES`` reads 0, no cycle was counted and the rate is undefined.
 
-A clk reset alone clears both counters, the clk side's enable copy and the
-counters' pipeline. Like the other handshakes, the clk side still acknowledges
+A clk reset alone clears both counters, the clk side's enable and full start
+copies, the started state and the counters' pipeline. Like the other handshakes, the clk side still acknowledges
 every transfer during the reset and loads its snapshot registers if the
 transfer holds a snapshot, which then reads 0, but it applies no clear and no
 enable. After the reset the next transfer brings the enable back, no later
@@ -589,8 +612,8 @@ handshake's request flop. The transfer registers, the synchronizers, the
 acknowledge and the clk side's snapshot registers are not reset, so a transfer
 in flight still completes on the clk side with the commands that it started
 with. After the reset the pclk side waits until the acknowledge is low, then
-sends the reset value of the enable, 0, and the clk side stops counting when
-it arrives. The counters keep their values.
+sends the reset values of the enable and the full start bit, 0, and the clk
+side stops counting when they arrive. The counters keep their values.
 
 Refill path
 ===========
