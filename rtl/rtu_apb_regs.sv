@@ -31,6 +31,7 @@ module rtu_apb_regs
   output logic                       perf_enable,
   output logic                       perf_clear,
   output logic                       perf_snapshot,
+  output logic                       perf_full_start,
   input  logic [PERF_BUSY_BITS-1:0]  perf_busy,
   input  logic [PERF_CYCLE_BITS-1:0] perf_cycles
 );
@@ -61,6 +62,7 @@ module rtu_apb_regs
   logic        status_capture;
 
   logic                       perf_enable_q;
+  logic                       perf_full_start_q;
   logic                       clear_pending_q;
   logic                       snapshot_pending_q;
   logic                       clear_flight_q;
@@ -73,6 +75,7 @@ module rtu_apb_regs
   logic                       hold_enable_q;
   logic                       hold_clear_q;
   logic                       hold_snapshot_q;
+  logic                       hold_full_start_q;
   logic [PERF_BUSY_BITS-1:0]  perf_busy_q;
   logic [PERF_CYCLE_BITS-1:0] perf_cycles_q;
 
@@ -98,7 +101,7 @@ module rtu_apb_regs
         read_value = {12'd0, status_q[13:10], 6'd0, status_q[9:0]};
         address_error = apb_pwrite;
       end
-      ADDR_PERF_CONTROL: read_value = {31'd0, perf_enable_q};
+      ADDR_PERF_CONTROL: read_value = {28'd0, perf_full_start_q, 2'd0, perf_enable_q};
       ADDR_PERF_STATUS: begin
         read_value = {30'd0, clear_pending_q | clear_flight_q, snapshot_pending_q | snapshot_flight_q};
         address_error = apb_pwrite;
@@ -229,8 +232,10 @@ module rtu_apb_regs
   always_ff @(posedge pclk) begin
     if (!presetn) begin
       perf_enable_q <= 1'b0;
+      perf_full_start_q <= 1'b0;
     end else if (control_write) begin
       perf_enable_q <= apb_pwdata[0];
+      perf_full_start_q <= apb_pwdata[3];
     end
   end
 
@@ -267,6 +272,7 @@ module rtu_apb_regs
       hold_enable_q <= perf_enable_q;
       hold_clear_q <= clear_pending_q;
       hold_snapshot_q <= snapshot_pending_q;
+      hold_full_start_q <= perf_full_start_q;
     end
   end
 
@@ -274,6 +280,7 @@ module rtu_apb_regs
   assign perf_enable = hold_enable_q;
   assign perf_clear = hold_clear_q;
   assign perf_snapshot = hold_snapshot_q;
+  assign perf_full_start = hold_full_start_q;
 
   // Take the counters once the snapshot has arrived
   always_ff @(posedge pclk) begin

@@ -11,12 +11,14 @@ module rtu_perf_counters
 
   input  logic [LANES-1:0]      box_busy,
   input  logic                  rays_waiting,
+  input  logic                  lanes_full,
 
   input  logic                  perf_request,
   output logic                  perf_acknowledge,
   input  logic                  perf_enable,
   input  logic                  perf_clear,
   input  logic                  perf_snapshot,
+  input  logic                  perf_full_start,
   output logic [BUSY_BITS-1:0]  snapshot_busy,
   output logic [CYCLE_BITS-1:0] snapshot_cycles
 );
@@ -24,7 +26,11 @@ module rtu_perf_counters
   logic [LANES-1:0]      busy_q;
   logic [4:0]            busy_total_q;
   logic [2:0]            waiting_q;
+  logic [2:0]            full_q;
   logic                  enable_q;
+  logic                  full_start_q;
+  logic                  started_q;
+  logic                  started;
   logic                  cycles_full;
   logic                  count;
   logic [CYCLE_BITS-1:0] cycles_q;
@@ -43,16 +49,29 @@ module rtu_perf_counters
       busy_q <= '0;
       busy_total_q <= '0;
       waiting_q <= '0;
+      full_q <= '0;
     end else begin
       busy_q <= box_busy;
       busy_total_q <= 5'($countones(busy_q));
       waiting_q <= {waiting_q[1:0], rays_waiting};
+      full_q <= {full_q[1:0], lanes_full};
+    end
+  end
+
+  // With the full start, wait after each enable or clear for the first cycle with the lanes full
+  assign started = ~full_start_q | started_q | full_q[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !enable_q || (apply && perf_clear)) begin
+      started_q <= 1'b0;
+    end else if (full_q[2]) begin
+      started_q <= 1'b1;
     end
   end
 
   // Count while enabled and rays wait, and stop both at the top of the cycle counter
   assign cycles_full = &cycles_q;
-  assign count = enable_q & waiting_q[2] & ~cycles_full;
+  assign count = enable_q & started & waiting_q[2] & ~cycles_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n || (apply && perf_clear)) begin
@@ -79,12 +98,14 @@ module rtu_perf_counters
   assign transfer = perf_request_sync & ~perf_acknowledge_q;
   assign apply = rst_n & transfer;
 
-  // Take the enable of each transfer
+  // Take the enable and the start mode of each transfer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enable_q <= 1'b0;
+      full_start_q <= 1'b0;
     end else if (transfer) begin
       enable_q <= perf_enable;
+      full_start_q <= perf_full_start;
     end
   end
 

@@ -19,7 +19,8 @@ module rtu_refill_path
   output logic [31:0]   refill_beat,
   output logic [143:0]  refill_ray_id,
   output logic [1023:0] refill_data,
-  output logic          rays_waiting
+  output logic          rays_waiting,
+  output logic          lanes_full
 );
 
   // pool to window
@@ -259,5 +260,8 @@ module rtu_refill_path
 
   // rays accepted that have not reached their lane
   assign rays_waiting = pool_waiting | (arrive != '0) | (staged_count != '0) | (send_valid != '0);
+
+  // every slot of every lane holds a ray or has been granted one
+  assign lanes_full = waiting == '0;
 
 endmodule

@@ -204,6 +204,7 @@ module urmston_rtu
   logic                       perf_enable;
   logic                       perf_clear;
   logic                       perf_snapshot;
+  logic                       perf_full_start;
   logic [PERF_BUSY_BITS-1:0]  perf_busy;
   logic [PERF_CYCLE_BITS-1:0] perf_cycles;
 
@@ -219,6 +220,7 @@ module urmston_rtu
   logic [15:0]   slot_free;
   logic [15:0]   box_busy;
   logic          rays_waiting;
+  logic          lanes_full;
   logic [15:0]   refill_valid;
   logic [31:0]   refill_beat;
   logic [143:0]  refill_ray_id;
@@ -288,6 +290,7 @@ module urmston_rtu
     .perf_enable           (perf_enable),
     .perf_clear            (perf_clear),
     .perf_snapshot         (perf_snapshot),
+    .perf_full_start       (perf_full_start),
     .perf_busy             (perf_busy),
     .perf_cycles           (perf_cycles)
   );
@@ -322,11 +325,13 @@ module urmston_rtu
     .rst_n            (reset_spine_n_q),
     .box_busy         (box_busy),
     .rays_waiting     (rays_waiting),
+    .lanes_full       (lanes_full),
     .perf_request     (perf_request),
     .perf_acknowledge (perf_acknowledge),
     .perf_enable      (perf_enable),
     .perf_clear       (perf_clear),
     .perf_snapshot    (perf_snapshot),
+    .perf_full_start  (perf_full_start),
     .snapshot_busy    (perf_busy),
     .snapshot_cycles  (perf_cycles)
   );
@@ -348,7 +353,8 @@ module urmston_rtu
     .refill_beat    (refill_beat),
     .refill_ray_id  (refill_ray_id),
     .refill_data    (refill_data),
-    .rays_waiting   (rays_waiting)
+    .rays_waiting   (rays_waiting),
+    .lanes_full     (lanes_full)
   );
 
   // Result network
