@@ -14,7 +14,9 @@ set core_margin 0.54
 set die_step_x 0.432
 set die_step_y 2.16
 set fixed_die {}
-set signal_layers M1-M5
+# Signals start on M2, as at the top: the router's M1 wires and patches beside a cell's M1 pin
+# widened the M1 over the cell's V0, which the kit's deck forbids (V0.M1.AUX.3, record 021).
+set signal_layers M2-M5
 set clock_layers M3-M5
 set macro_halo 2.0
 
@@ -69,7 +71,7 @@ set hold_margin 10.0
 set scan_enable_slew_margin 20
 
 # routing
-set global_route_adjustment {M1-M5 0.20}
+set global_route_adjustment {M2-M5 0.20}
 set routed_setup_margin 5.0
 set routed_hold_margin 5.0
 
