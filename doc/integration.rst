@@ -311,11 +311,48 @@ configuration they started with, and new rays use the reset values once the
 pool is empty. You must write ``ROOT``, ``NODE_BASE`` and ``POOL_WATERMARK``
 again before you send rays that rely on them.
 
+A clk reset alone clears the performance counters and their clk-side copy of
+``PERF_CONTROL``; the APB side keeps ``PERF_CONTROL`` and the last snapshot,
+and the counters' next handshake transfer brings the enable back, so counting
+starts again from 0. A pclk reset alone returns ``PERF_CONTROL``,
+``PERF_BUSY`` and ``PERF_CYCLES`` to 0 and drops pending commands; the
+counters stop when the enable's reset value arrives and keep their counts. Section Performance counters
+below gives their use.
+
 Write ``ROOT`` and ``NODE_BASE`` while no rays are in the block. A value
 written while rays are in flight applies only once the pool is empty. The
 specification gives the crossing times in section Configuration and status
 crossing, and the interface description gives the outcome of every race with
 a reset in section Where requests meet.
+
+Performance counters
+====================
+
+The block counts its own box-test rate for bring-up, in the cycles in which
+rays wait to enter the lanes (specification, section Performance counters).
+The registers sit on the APB port from 0x010 to 0x024: ``PERF_CONTROL``
+(bit 0 enable, bit 1 clear, bit 2 snapshot, bit 3 full start),
+``PERF_STATUS`` (bit 0 snapshot busy, bit 1 clear busy), and the two words of
+each snapshot, ``PERF_BUSY`` (44 bits) and ``PERF_CYCLES`` (40 bits). The
+interface description gives every bit and its reset value.
+
+To measure the sustained rate of a workload:
+
+1. Before the first ray, write ``PERF_CONTROL`` = 0xB (enable, clear, full
+   start) and wait until ``PERF_STATUS`` reads 0. The counters then start by
+   themselves in the first cycle in which every lane slot is taken.
+2. After the workload, write ``PERF_CONTROL`` = 0xD (snapshot, keeping enable
+   and full start), wait until ``PERF_STATUS`` bit 0 reads 0, and read the four
+   snapshot registers before you write another snapshot.
+3. The box-test rate is ``PERF_BUSY / (2 x PERF_CYCLES)``; a full rate reads
+   8.0. ``PERF_CYCLES`` lasts about 20 minutes at 900 MHz, after which both
+   counters hold.
+
+A command takes effect on the clk side within 24 pclk cycles of its write.
+The counters drive nothing but the snapshot, so they cannot disturb the
+function. Each lane reports its tester's work to the top on its ``box_busy``
+pin, which lies on the lane's south edge beside ``slot_free`` and is timed
+with the lane's other spine outputs.
 
 Scan
 ====
@@ -352,27 +389,27 @@ shift.
      - Contents
    * - 0 to 3
      - ``clk``
-     - 23,233
+     - 23,233; chain 3 23,241
      - chain ``k`` of lanes 00 to 07 in lane order, then one top flop next to
        the west edge
    * - 4 to 7
      - ``clk``
-     - 23,233
+     - 23,233; chain 7 23,241
      - chain ``k - 4`` of lanes 08 to 15 in lane order, then one top flop next
        to the west edge
    * - 8, 9
      - ``clk``
-     - 2,259
+     - 2,359 and 2,360
      - the other top flops on ``clk``
    * - 10
      - ``pclk``
-     - 223
+     - 320
      - the top flops on ``pclk``
 
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and all scan ports
-are on the west edge. Each lane has four chains of 2,904 flops, stitched from
-its ``scan_in`` on the south edge back to its ``scan_out``. A row chain takes
-23,233 shift cycles, about 232 us at 100 MHz. No chain ends on the first stage
+are on the west edge. Each lane has three chains of 2,904 flops and one of 2,905 (its chain 3),
+stitched from its ``scan_in`` on the south edge back to its ``scan_out``. The
+longest row chains take 23,241 shift cycles, about 232 us at 100 MHz. No chain ends on the first stage
 of a synchronizer, and ``scan_en`` reaches every scan flop and clock gate
 through a buffer tree. The chains are stitched in the layout, and the RTL ties
 ``scan_out`` to 0, so use the netlist for scan. Run 009 shifted 128 bits

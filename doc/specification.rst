@@ -1171,18 +1171,19 @@ by location in the layout, so the RTL ties ``scan_out`` to 0 and leaves
 ``scan_in`` unread. ``scan_en`` reaches every scan flop and clock gate through
 a buffer tree.
 
-Each lane has four chains of 2,904 flops. The top has 11 chains:
+Each lane has three chains of 2,904 flops and one, chain 3, of 2,905. The top
+has 11 chains:
 
 * Chains 0 to 7 each thread the eight lanes of a row, chain ``k`` of each
   lane, and end on one top flop next to the west edge, so the scan outputs
   leave from the west edge. Chains 0 to 3 run through the north row and chains
   4 to 7 through the south row.
 * Chains 8 and 9 hold the other top flops on ``clk``.
-* Chain 10 holds the 223 top flops on ``pclk``.
+* Chain 10 holds the 320 top flops on ``pclk``.
 
 No chain ends on the first stage of a synchronizer. A row chain holds
-8 x 2,904 + 1 = 23,233 flops, so at the 100 MHz shift clock one load takes
-about 232 us. The chain map is given in the integration notes, section Scan.
+8 x 2,904 + 1 = 23,233 flops, or 8 x 2,905 + 1 = 23,241 for chains 3 and 7, so
+at the 100 MHz shift clock one load takes about 232 us. The chain map is given in the integration notes, section Scan.
 
 Power
 =====
