@@ -39,6 +39,7 @@ module urmston_rtu_tb;
   localparam logic [31:0] PERF_ENABLE = 32'h1;
   localparam logic [31:0] PERF_CLEAR = 32'h2;
   localparam logic [31:0] PERF_SNAPSHOT = 32'h4;
+  localparam logic [31:0] PERF_FULL_START = 32'h8;
   localparam int PERF_BUSY_WIDTH = 44;
   localparam int PERF_CYCLE_WIDTH = 40;
 
@@ -484,8 +485,6 @@ module urmston_rtu_tb;
   longint window_beats = 0;
   longint roots_fetched = 0;
   longint surplus_cycles = 0;
-  longint window_early_cycles = 0;
-  logic counters_running = 1'b0;
   logic throughput_window = 1'b0;
 
   always @(posedge clk) begin
@@ -526,8 +525,6 @@ module urmston_rtu_tb;
       surplus_cycles++;
     if (throughput_window) begin
       window_cycles++;
-      if (!counters_running)
-        window_early_cycles++;
       window_beats += longint'(beats);
     end
 
@@ -634,18 +631,19 @@ module urmston_rtu_tb;
       report($sformatf("PERF_BUSY %0d is more than %0d lanes in %0d cycles", counts.busy, LANES, counts.cycles));
   endtask
 
-  // take a snapshot, keeping the enable as given, and read it
-  task automatic perf_snapshot(input logic enable, output counts_t counts, input string what);
-    apb_write(REGISTER_PERF_CONTROL, PERF_SNAPSHOT | 32'(enable));
+  // Take a snapshot and read it. The levels (enable and full start) are written with the
+  // command, as PERF_CONTROL keeps them.
+  task automatic perf_snapshot(input logic [31:0] levels, output counts_t counts, input string what);
+    apb_write(REGISTER_PERF_CONTROL, PERF_SNAPSHOT | levels);
     perf_wait($sformatf("the snapshot %s", what));
     perf_read(counts);
     note($sformatf("snapshot %s: PERF_BUSY %0d, PERF_CYCLES %0d", what, counts.busy, counts.cycles));
   endtask
 
-  task automatic perf_clear(input logic enable, input string what);
-    apb_write(REGISTER_PERF_CONTROL, PERF_CLEAR | 32'(enable));
+  task automatic perf_clear(input logic [31:0] levels, input string what);
+    apb_write(REGISTER_PERF_CONTROL, PERF_CLEAR | levels);
     perf_wait($sformatf("the clear %s", what));
-    note($sformatf("counters cleared %s, enable %0d", what, enable));
+    note($sformatf("counters cleared %s, enable %0d, full start %0d", what, levels[0], levels[3]));
   endtask
 
   // check that a later snapshot has counted on from an earlier one
@@ -665,7 +663,7 @@ module urmston_rtu_tb;
   // written while the first is in flight must wait for a transfer of its own, so PERF_STATUS
   // stays busy past the first capture and PERF_CYCLES_LOW changes twice. Counting must be
   // enabled with rays waiting throughout.
-  task automatic check_snapshot_in_flight();
+  task automatic check_snapshot_in_flight(input logic [31:0] levels);
     counts_t previous;
     counts_t counts;
     logic [31:0] status;
@@ -675,12 +673,12 @@ module urmston_rtu_tb;
     int second_transfers;
     int polls;
 
-    perf_snapshot(1'b1, previous, "before the repeated snapshots");
+    perf_snapshot(levels, previous, "before the repeated snapshots");
     second_transfers = 0;
     for (int delay = 0; delay < 8; delay++) begin
-      apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_SNAPSHOT);
+      apb_write(REGISTER_PERF_CONTROL, levels | PERF_SNAPSHOT);
       repeat (delay) @(posedge pclk);
-      apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_SNAPSHOT);
+      apb_write(REGISTER_PERF_CONTROL, levels | PERF_SNAPSHOT);
       apb_read(REGISTER_PERF_CYCLES_LOW, last_low);
 
       // watch the captures until both writes are done
@@ -777,14 +775,22 @@ module urmston_rtu_tb;
     apb_expect_error(1'b1, REGISTER_PERF_CYCLES_LOW);
     apb_expect_error(1'b1, REGISTER_PERF_CYCLES_HIGH);
 
-    // PERF_CONTROL ignores its upper bits, and commands read 0 and show busy until done
-    apb_write(REGISTER_PERF_CONTROL, 32'hFFFF_FFF8);
+    // PERF_CONTROL ignores its upper bits, keeps the enable and full start bits, and its
+    // commands read 0 and show busy until done
+    apb_write(REGISTER_PERF_CONTROL, 32'hFFFF_FFF0);
     apb_expect(REGISTER_PERF_STATUS, 32'h0);
     apb_expect(REGISTER_PERF_CONTROL, 32'h0);
+    apb_write(REGISTER_PERF_CONTROL, 32'hFFFF_FFF8);
+    apb_expect(REGISTER_PERF_STATUS, 32'h0);
+    apb_expect(REGISTER_PERF_CONTROL, PERF_FULL_START);
+    apb_write(REGISTER_PERF_CONTROL, 32'hFFFF_FFF7);
+    apb_expect(REGISTER_PERF_STATUS, 32'h3);
+    apb_expect(REGISTER_PERF_CONTROL, PERF_ENABLE);
+    perf_wait("a clear and a snapshot");
     apb_write(REGISTER_PERF_CONTROL, 32'hFFFF_FFFF);
     apb_expect(REGISTER_PERF_STATUS, 32'h3);
-    apb_expect(REGISTER_PERF_CONTROL, 32'h1);
-    perf_wait("a clear and a snapshot");
+    apb_expect(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_FULL_START);
+    perf_wait("a clear and a snapshot with the full start");
     perf_read(counts);
     perf_expect(counts, 0, 0, "snapshot before any ray");
     apb_write(REGISTER_PERF_CONTROL, 32'h0);
@@ -892,24 +898,24 @@ module urmston_rtu_tb;
     real difference;
     int short_lanes;
 
-    // Enable the counters with a clear once the lanes first hold a full set of rays, and
-    // write snapshots behind each other while they count.
+    // Arm the counters with the full start before the first ray, so that they start in the
+    // cycle of the last grant into a full set. No APB write can hit that cycle itself.
+    perf_clear(PERF_ENABLE | PERF_FULL_START, "before the first ray");
+
+    // write snapshots behind each other once the lanes hold a full set, keeping both levels
     measuring = 1'b1;
     fork
       run_rays(ray_stop);
       begin
         wait (roots_fetched - longint'(finished_count) >= longint'(LANES * RAY_SLOTS));
-        note($sformatf("lanes hold %0d rays, counters cleared and enabled", LANES * RAY_SLOTS));
-        apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_CLEAR);
-        perf_wait("the clear at the window start");
-        counters_running = 1'b1;
-        check_snapshot_in_flight();
+        note($sformatf("lanes hold %0d rays at the node ports", LANES * RAY_SLOTS));
+        check_snapshot_in_flight(PERF_ENABLE | PERF_FULL_START);
       end
     join
     measuring = 1'b0;
 
     // rate from the counters
-    perf_snapshot(1'b1, counts, "after the last record");
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, counts, "after the last record");
     if (counts.cycles == 0) begin
       report("the counters counted no cycle");
     end else begin
@@ -939,12 +945,12 @@ module urmston_rtu_tb;
         report($sformatf("counters' %0.1f box tests and the ports' %0d child beats differ by more than %0d",
                          real'(counts.busy) / 2.0, window_beats, LANES * RAY_SLOTS * 4));
 
-      // The enable reaches the clk side some cycles after the bench's window has opened, so
-      // only the window's cycles from the clear's completion on are sure to be counted.
-      note($sformatf("%0d cycles of the bench's window came before PERF_STATUS showed the clear done", window_early_cycles));
-      if (counts.cycles < window_cycles - window_early_cycles)
-        report($sformatf("PERF_CYCLES %0d is shorter than the bench's window of %0d cycles after the clear",
-                         counts.cycles, window_cycles - window_early_cycles));
+      // the counted window may be wider than the bench's, never narrower
+      note($sformatf("counted window %0d cycles, bench's port window %0d cycles, %0d wider",
+                     counts.cycles, window_cycles, counts.cycles - window_cycles));
+      if (counts.cycles < window_cycles)
+        report($sformatf("PERF_CYCLES %0d is shorter than the bench's port window of %0d cycles",
+                         counts.cycles, window_cycles));
     end
 `ifdef TESTER_PROBE
     check_tester_busy(counts);
@@ -970,24 +976,27 @@ module urmston_rtu_tb;
     counts_t first;
     counts_t second;
     counts_t restarted;
+    counts_t waited;
     counts_t last;
     counts_t kept;
     longint released_cycle;
+    int accepted_before;
     high = 6;
     low = 2;
 
     // Keep rays waiting for after the reset, with enough in the pool that every lane holds
-    // rays with non-empty stacks when the reset comes.
+    // rays with non-empty stacks when the reset comes. The lanes fill, so the full start
+    // has started the counters by then.
     set_watermarks(8, 96);
     ray_stop = case_rays;
     ray_enable = 1'b1;
-    perf_clear(1'b1, "before the traffic");
+    perf_clear(PERF_ENABLE | PERF_FULL_START, "before the traffic");
 
     // counters going on before the reset
     wait_mid_traffic(case_rays / 10);
-    perf_snapshot(1'b1, first, "in mid-traffic");
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, first, "in mid-traffic");
     wait_mid_traffic(case_rays / 5);
-    perf_snapshot(1'b1, second, "just before the clk reset");
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, second, "just before the clk reset");
     perf_expect_later(first, second, "second snapshot in mid-traffic");
 
     // Lower the high watermark just before the reset. The clk side loses its copy in the
@@ -1008,7 +1017,7 @@ module urmston_rtu_tb;
     // the pclk side keeps the last snapshot, and one taken in the reset reads 0
     perf_read(kept);
     perf_expect(kept, second.busy, second.cycles, "snapshot kept in the clk reset");
-    perf_snapshot(1'b1, kept, "in the clk reset");
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, kept, "in the clk reset");
     perf_expect(kept, 0, 0, "snapshot taken in the clk reset");
 
     // keep rays from finishing so that the watermark shows
@@ -1019,12 +1028,11 @@ module urmston_rtu_tb;
     released_cycle = cycle;
     note("rst_n released, ray offered and APB read in the first cycle after");
 
-    // PERF_CONTROL is kept, and the counters restart from 0
-    apb_expect(REGISTER_PERF_CONTROL, PERF_ENABLE);
+    // PERF_CONTROL is kept, and the counters restart from 0 and wait for a full set again
+    apb_expect(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_FULL_START);
     apb_expect(REGISTER_WATERMARK, watermark_word(low, high));
-    perf_snapshot(1'b1, restarted, "just after the clk reset");
-    if (restarted.cycles > cycle - released_cycle)
-      report($sformatf("PERF_CYCLES %0d only %0d cycles after the clk reset", restarted.cycles, cycle - released_cycle));
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, restarted, "just after the clk reset");
+    perf_expect(restarted, 0, 0, "counters just after the clk reset");
     check_high_watermark(high);
     wait_status(32'h000F_03FF, (32'b1 << STATUS_AT_HIGH) | 32'(high), "pool at the high watermark");
 
@@ -1032,12 +1040,24 @@ module urmston_rtu_tb;
     bank_freeze <= 1'b0;
     stall_allowed <= 1'b0;
     apb_write(REGISTER_WATERMARK, watermark_word(0, 512));
+
+    // The reset dropped the started state. Rays that pass the refill path now, with the
+    // lanes short of a full set, must not be counted.
+    accepted_before = accepted_count;
+    run_rays(ray_index + 20);
+    if (accepted_count == accepted_before)
+      report("no ray passed the refill path after the clk reset");
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, waited, "after 20 rays with the lanes short of a full set");
+    perf_expect(waited, 0, 0, "counters with the full start after the clk reset");
+
+    // without the full start, the counters count from the transfer that brings the enable
+    apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE);
     run_rays(case_rays);
     if (lost_count == 0)
       report("the clk reset lost no ray");
 
-    // the enable came back with no write after the reset
-    perf_snapshot(1'b1, last, "after the rays of the clk reset run");
+    // the count went on from 0 after the reset
+    perf_snapshot(PERF_ENABLE, last, "after the rays of the clk reset run");
     perf_expect_later(restarted, last, "counting after the clk reset");
     if (last.cycles > cycle - released_cycle)
       report($sformatf("PERF_CYCLES %0d in the %0d cycles since the clk reset", last.cycles, cycle - released_cycle));
@@ -1092,16 +1112,16 @@ module urmston_rtu_tb;
     longint surplus;
     ray_stop = case_rays - 16;
     ray_enable = 1'b1;
-    perf_clear(1'b1, "before the traffic");
+    perf_clear(PERF_ENABLE | PERF_FULL_START, "before the traffic");
     wait_mid_traffic(case_rays / 8);
-    perf_snapshot(1'b1, counted, "before the APB reset");
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, counted, "before the APB reset");
     if (counted.cycles == 0)
       report("the counters counted no cycle before the APB reset");
 
     // reset the pclk domain alone while rays flow, with a snapshot just written
     records_before = record_count;
     accepted_before = accepted_count;
-    apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_SNAPSHOT);
+    apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE | PERF_FULL_START | PERF_SNAPSHOT);
     note("presetn asserted");
     @(negedge pclk);
     presetn = 1'b0;
@@ -1125,11 +1145,11 @@ module urmston_rtu_tb;
     perf_expect(counts, 0, 0, "counters after the APB reset");
 
     // the enable of 0 stops the counters, which keep their values
-    perf_snapshot(1'b0, kept, "after the APB reset");
+    perf_snapshot(32'h0, kept, "after the APB reset");
     perf_expect_later(counted, kept, "counters kept through the APB reset");
     surplus = surplus_cycles;
     wait_clk(200);
-    perf_snapshot(1'b0, stopped, "200 cycles later with the enable off");
+    perf_snapshot(32'h0, stopped, "200 cycles later with the enable off");
     perf_expect(stopped, kept.busy, kept.cycles, "counters with the enable off");
     if (surplus_cycles < surplus + 200)
       report("rays did not wait outside the lanes with the enable off");
@@ -1137,7 +1157,7 @@ module urmston_rtu_tb;
     // enable again: the count goes on from the kept values
     apb_write(REGISTER_PERF_CONTROL, PERF_ENABLE);
     wait_clk(200);
-    perf_snapshot(1'b1, counts, "with the enable back on");
+    perf_snapshot(PERF_ENABLE, counts, "with the enable back on");
     perf_expect_later(stopped, counts, "counting on after the APB reset");
     bank_freeze <= 1'b0;
     stall_allowed <= 1'b0;
@@ -1168,9 +1188,9 @@ module urmston_rtu_tb;
     wait_status(32'h000F_03FF, (32'b1 << STATUS_AT_HIGH) | 32'd20, "occupancy 20 at the high watermark");
 
     // rays that have all reached their lanes do not wait, so nothing counts
-    perf_clear(1'b1, "with every ray in a lane");
+    perf_clear(PERF_ENABLE, "with every ray in a lane");
     wait_clk(200);
-    perf_snapshot(1'b1, counts, "with every ray in a lane");
+    perf_snapshot(PERF_ENABLE, counts, "with every ray in a lane");
     perf_expect(counts, 0, 0, "counters with no ray waiting");
 
     // write a new root and node base with rays in flight
@@ -1198,23 +1218,64 @@ module urmston_rtu_tb;
     run_rays(case_rays);
 
     // a snapshot and a clear in one write give the values from before the clear
-    perf_snapshot(1'b1, counts, "after both batches");
+    perf_snapshot(PERF_ENABLE, counts, "after both batches");
     if (counts.cycles == 0 || counts.busy == 0)
       report("the counters counted nothing over both batches");
     apb_write(REGISTER_PERF_CONTROL, PERF_CLEAR | PERF_SNAPSHOT);
     perf_wait("a clear with a snapshot");
     perf_read(cleared);
     perf_expect(cleared, counts.busy, counts.cycles, "snapshot taken with the clear");
-    perf_snapshot(1'b0, cleared, "after the clear");
+    perf_snapshot(32'h0, cleared, "after the clear");
     perf_expect(cleared, 0, 0, "counters after the clear");
   endtask
 
+  // Pass a few rays through the refill path with fewer rays in the block than the lanes
+  // hold, so that the lanes never fill, and check that the full start keeps the counters
+  // at the values given.
+  task automatic pass_short_batch(input counts_t expected, input string what);
+    counts_t counts;
+    int accepted_before;
+    accepted_before = accepted_count;
+    run_rays(ray_index + 20);
+    if (accepted_count == accepted_before)
+      report($sformatf("no ray passed the refill path %s", what));
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, counts, $sformatf("after 20 rays %s", what));
+    perf_expect(counts, expected.busy, expected.cycles, $sformatf("counters after 20 rays %s", what));
+  endtask
+
   task automatic run_drain();
-    int half;
-    half = case_rays / 2;
-    run_rays(half);
+    counts_t none;
+    counts_t started;
+    counts_t restarted;
+    none = '{busy: 0, cycles: 0};
+
+    // arm the full start, which must wait while the lanes are short of a full set
+    perf_clear(PERF_ENABLE | PERF_FULL_START, "before the first ray");
+    pass_short_batch(none, "before the lanes first filled");
+
+    // a batch that fills the lanes starts the counters
+    run_rays(ray_index + 100);
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, started, "after a batch that fills the lanes");
+    if (started.cycles == 0)
+      report("the counters did not start when the lanes filled");
+
+    // a clear while started arms the full start again
+    perf_clear(PERF_ENABLE | PERF_FULL_START, "with the counters started");
+    pass_short_batch(none, "after a clear");
+
     leaf_ready_percent = 50;
     note("leaf port now stalls at random");
+    run_rays(ray_index + 100);
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, started, "after a second batch that fills the lanes");
+    if (started.cycles == 0)
+      report("the counters did not start again when the lanes filled");
+
+    // so does the enable turned off and on again
+    perf_snapshot(PERF_FULL_START, restarted, "with the enable off");
+    perf_expect(restarted, started.busy, started.cycles, "counters with the enable off");
+    perf_snapshot(PERF_ENABLE | PERF_FULL_START, restarted, "with the enable back on");
+    perf_expect(restarted, started.busy, started.cycles, "counters with the enable back on");
+    pass_short_batch(started, "after the enable came back");
     run_rays(case_rays);
   endtask
 
@@ -1277,9 +1338,12 @@ module urmston_rtu_tb;
         bank_stall_percent = 5;
         bank_gap_percent = 5;
         texture_percent = 40;
+        // the clk reset run needs rays left for two batches after the rays it loses
+        if (test_name == "rst_clk")
+          ray_limit = 260;
       end
       "drain": begin
-        ray_limit = 240;
+        ray_limit = 260;
         ray_gap_percent = 0;
         leaf_ready_percent = 100;
         bank_latency_min = 2;
