@@ -41,6 +41,8 @@ module tb_apb_crossing;
   logic        perf_enable;
   logic        perf_clear;
   logic        perf_snapshot;
+  logic        perf_full_start;
+  logic        lanes_full = 1'b0;
   logic [PERF_BUSY_BITS-1:0]  perf_busy;
   logic [PERF_CYCLE_BITS-1:0] perf_cycles;
 
@@ -96,6 +98,7 @@ module tb_apb_crossing;
     .perf_enable           (perf_enable),
     .perf_clear            (perf_clear),
     .perf_snapshot         (perf_snapshot),
+    .perf_full_start       (perf_full_start),
     .perf_busy             (perf_busy),
     .perf_cycles           (perf_cycles)
   );
@@ -106,11 +109,13 @@ module tb_apb_crossing;
     .rst_n            (reset_spine_n_q),
     .box_busy         ('1),
     .rays_waiting     (1'b1),
+    .lanes_full       (lanes_full),
     .perf_request     (perf_request),
     .perf_acknowledge (perf_acknowledge),
     .perf_enable      (perf_enable),
     .perf_clear       (perf_clear),
     .perf_snapshot    (perf_snapshot),
+    .perf_full_start  (perf_full_start),
     .snapshot_busy    (perf_busy),
     .snapshot_cycles  (perf_cycles)
   );
@@ -420,6 +425,37 @@ module tb_apb_crossing;
     check_register(ADDR_PERF_BUSY_LOW, busy_low);
     $display("counter registers checked, %0d cycles counted", cycles_low);
 
+    // PERF_CONTROL bit 3 reads back, with the upper bits ignored
+    write_register(ADDR_PERF_CONTROL, 32'hFFFF_FFF8);
+    check_register(ADDR_PERF_CONTROL, 32'h8);
+    check_register(ADDR_PERF_STATUS, '0);
+    write_register(ADDR_PERF_CONTROL, 32'hFFFF_FFF1);
+    check_register(ADDR_PERF_CONTROL, 32'h1);
+
+    // bit 3 crosses with the enable: armed with a clear, nothing counts until the lanes are full
+    write_register(ADDR_PERF_CONTROL, 32'hB);
+    wait_pclk(30);
+    if (perf_full_start !== 1'b1) fail("full start bit not held for the clk side");
+    write_register(ADDR_PERF_CONTROL, 32'hD);
+    wait_pclk(30);
+    check_register(ADDR_PERF_CYCLES_LOW, '0);
+    check_register(ADDR_PERF_BUSY_LOW, '0);
+    @(posedge clk);
+    lanes_full <= 1'b1;
+    @(posedge clk);
+    lanes_full <= 1'b0;
+    wait_pclk(10);
+    write_register(ADDR_PERF_CONTROL, 32'hD);
+    wait_pclk(30);
+    apb_transfer(1'b0, ADDR_PERF_BUSY_LOW, '0, busy_low, error);
+    apb_transfer(1'b0, ADDR_PERF_CYCLES_LOW, '0, cycles_low, error);
+    if (cycles_low == 0 || busy_low != 16 * cycles_low)
+      fail($sformatf("full start gave busy %0d in %0d cycles after the lanes were full", busy_low, cycles_low));
+    write_register(ADDR_PERF_CONTROL, 32'h0);
+    wait_pclk(30);
+    if (perf_full_start !== 1'b0) fail("full start bit still held for the clk side after it was written 0");
+    $display("full start checked, %0d cycles counted after the lanes were full", cycles_low);
+
     // Error responses
     apb_transfer(1'b0, 12'h028, '0, value, error);
     if (!error || value != '0) fail($sformatf("unmapped read gave %08h, pslverr %b", value, error));
@@ -467,6 +503,7 @@ module tb_apb_crossing;
 
     // APB reset alone in the middle of a transfer
     for (int round = 0; round < 6; round++) begin
+      write_register(ADDR_PERF_CONTROL, 32'h9);
       write_register(ADDR_ROOT, $urandom);
       fork
         begin
@@ -494,19 +531,26 @@ module tb_apb_crossing;
       @(posedge pclk);
       while (!preset_sync_n) @(posedge pclk);
       check_register(ADDR_ROOT, '0);
+      check_register(ADDR_PERF_CONTROL, '0);
       check_shadow();
       settle_and_check();
       if (!cfg_ready) fail("cfg_ready low after an APB reset");
+      if (perf_enable !== 1'b0 || perf_full_start !== 1'b0)
+        fail($sformatf("enable %b and full start %b held for the clk side after an APB reset", perf_enable, perf_full_start));
     end
     $display("APB reset alone checked");
 
-    // Clock reset alone in mid-traffic
+    // Clock reset alone in mid-traffic, with the full start armed, which PERF_CONTROL keeps
+    write_register(ADDR_PERF_CONTROL, 32'h9);
     for (int round = 0; round < 6; round++) begin
       write_register(ADDR_ROOT, $urandom);
       write_register(ADDR_POOL_WATERMARK, {6'd0, 10'($urandom_range(512)), 6'd0, 10'($urandom_range(512))});
       wait_pclk(30);
       check_rise = 1'b1;
       @(posedge clk);
+      lanes_full <= 1'b1;
+      @(posedge clk);
+      lanes_full <= 1'b0;
       occupancy <= 10'($urandom_range(1, 512));
       fork
         begin
@@ -527,6 +571,12 @@ module tb_apb_crossing;
       if (!in_history(cfg_root, root_history)) fail("cfg_root after a clk reset was never written");
       settle_and_check();
       check_rise = 1'b0;
+      check_register(ADDR_PERF_CONTROL, 32'h9);
+
+      // the reset dropped the started state, so nothing counts until the lanes are full
+      write_register(ADDR_PERF_CONTROL, 32'hD);
+      wait_pclk(30);
+      check_register(ADDR_PERF_CYCLES_LOW, '0);
     end
     $display("clk reset alone checked, %0d rises of cfg_ready", ready_rises);
 
