@@ -61,7 +61,8 @@
 
   // Take the bench's port window of each edge after the bench has worked it out. The
   // window of an edge holds rays accepted before it whose lanes have not asked for their
-  // roots by it, so those rays wait in the cycle that ends at that edge.
+  // roots by it, so those rays wait in the cycle that ends at that edge, which the
+  // counters count three edges later.
   always @(negedge clk) begin
     for (int stage = 3; stage > 0; stage--)
       window_history[stage] = window_history[stage - 1];
@@ -73,6 +74,7 @@
     logic started;
     logic count;
     logic lanes_full;
+    logic counted;
 
     // the edge that ended the previous cycle
     transfer = dut.perf_acknowledge === 1'b1 && last_acknowledge === 1'b0;
@@ -101,15 +103,16 @@
       probe_full_start = last_full_start;
     end
 
-    // every cycle of the bench's window must be one that the counters count
-    if (window_history[3]) begin
-      if (count && !(transfer && last_clear)) begin
+    // every cycle of the bench's window must be one that the counters themselves count
+    counted = dut.u_perf_counters.count === 1'b1 && !(dut.u_perf_counters.apply === 1'b1 && dut.perf_clear === 1'b1);
+    if (window_history[2]) begin
+      if (counted) begin
         window_counted++;
       end else begin
         window_missed++;
         if (window_missed <= 4)
-          report($sformatf("cycle %0d of the bench's port window is not counted (enable %b, started %b, waiting %b)",
-                           cycle - 4, probe_enable, started, waiting_history[3]));
+          report($sformatf("a cycle of the bench's port window is not counted (model: enable %b, started %b, waiting %b)",
+                           probe_enable, started, waiting_history[2]));
       end
     end
 
