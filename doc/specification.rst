@@ -535,9 +535,12 @@ seen at the node ports, hold a full set of rays.
 
 With bit 3 clear, the counters count from the cycle in which the enable
 arrives, as before. The clk side takes bit 3 with the enable in every
-transfer, so changing bit 3 while the counters have already started does not
-stop them, and setting it while they are enabled and not yet started makes
-them wait for the lanes-full cycle.
+transfer. It keeps a started state whatever bit 3 is: the state clears while
+the enable is off, at each clear and in a clk reset, and sets in the first
+lanes-full cycle after that. Clearing bit 3 therefore never stops the
+counters, and setting it makes them wait only if no lanes-full cycle has come
+since the enable turned on or the last clear, even if they were counting with
+bit 3 clear until then.
 
 ``PERF_CYCLES`` has 40 bits and ``PERF_BUSY`` 44 bits, which last 1,221 s
 (more than 20 minutes) at 900 MHz and the full rate. When ``PERF_CYCLES``
