@@ -56,13 +56,15 @@ if {![info exists lane_rows]} {
   define_pdn_grid -name memories -macro -cells $memory_masters -halo [lrepeat 4 [expr {$macro_halo / 2}]]
   set below M4
   foreach {layer width spacing pitch offset} [concat $memory_stripes {{}}] {
-    set upper [expr {$layer eq "" ? [dict get {M5 M6 M6 M7 M7 M8} $below] : $layer}]
+    set upper [expr {$layer eq "" ? [dict get {M5 M6 M6 M7 M7 M8 M8 M9} $below] : $layer}]
     if {$layer ne ""} {
       add_pdn_stripe -grid memories -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
     }
-    # Space the V6 cuts as in the core grid.
+    # Space the V6 and V8 cuts as in the core grid.
     if {$below eq "M6"} {
       add_pdn_connect -grid memories -layers [list $below $upper] -cut_pitch {0.34 0.08}
+    } elseif {$below eq "M8"} {
+      add_pdn_connect -grid memories -layers [list $below $upper] -cut_pitch {0.114 0.114}
     } else {
       add_pdn_connect -grid memories -layers [list $below $upper]
     }

@@ -67,8 +67,11 @@ set pin_min_tracks 2
 # Rails on M1 and M2 and M5 stripes where the top has cells, M6 straps across the die that also
 # meet the lanes' M5 pins, and M7, M8 and M9 over the die, M8 and M9 as the mesh with the supply
 # pins on M9. The SRAMs draw their current through their M4 straps, so the memory grid adds wide M5
-# stripes across them and M6 and M7 stripes at a quarter of the core straps' pitch. Fed through the
-# core straps alone, the leaf writer's SRAMs dropped 35 mV.
+# stripes across them, M6 and M7 stripes at a quarter of the core straps' pitch, and M8 pairs at a
+# quarter of the core's M8 pitch. Fed through the core straps alone, the leaf writer's SRAMs dropped
+# 35 mV. With one rail a bump site, the nearest bump of a leaf SRAM's rail can lie 37 um away along
+# the M9 strap over the column, so the M8 pairs join the memory M7 stripes to that strap along the
+# SRAM's whole height and share the north-south current with it.
 set rail_width 0.018
 set stripe_layer M5
 set stripe_width 0.120
@@ -81,18 +84,21 @@ set memory_stripes {
   M5 0.312 0.096 2.7 1.0
   M6 0.288 0.096 5.4 2.0
   M7 0.544 0.192 5.4 2.0
+  M8 2.000 1.000 9.18 1.0
 }
 # The static drop check takes a lane's 15 mA a rail in at the middle of its M5 pins, stripes of
 # 0.12 um with 3.9 ohm a micron. Two M6 pairs cross each lane row there, M7 straps every 10.8 um
 # carry the current up, and the M8 pairs, with the bumps on them, repeat at a sixth of the 220.32 um
 # between the two rows' middles, so that a row of bumps lies over each lane row's middle. The rule
-# deck allows M6 and M7 up to 0.64 um wide, and 0.61 um gives two rows of V5 cuts.
+# deck allows M6 and M7 up to 0.64 um wide, and 0.61 um gives two rows of V5 cuts. The M9 offset
+# leaves room for the last pair's VDD strap inside the core, so that every M9 pair carries bumps of
+# both rails and the east lanes keep their VDD bumps.
 set lane_middle_straps {M6 0.610 0.096 2}
 set straps {
   M6 0.288 0.096 21.6 5.4
   M7 0.608 0.192 10.8 5.4
   M8 2.000 1.000 36.72 8.88
-  M9 2.000 1.000 50.4 12.2
+  M9 2.000 1.000 50.4 9.0
 }
 
 # scan
