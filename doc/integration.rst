@@ -495,23 +495,28 @@ the chip's grid to them.
      - 2.000
      - 50.4
      - mesh, north to south, the block's supply pins
-   * - M5, M6, M7 over the SRAMs
-     - 0.312, 0.288, 0.544
-     - 2.7, 5.4, 5.4
-     - memory grid, which feeds the SRAMs' M4 straps
+   * - M5, M6, M7, M8 over the SRAMs
+     - 0.312, 0.288, 0.544, 2.000
+     - 2.7, 5.4, 5.4, 9.18
+     - memory grid, which feeds the SRAMs' M4 straps and joins the M9 strap
+       over the SRAM column
 
-The pitch is that of a ``VDD`` and ``VSS`` pair. The 15 ``VDD`` straps on M9
-have their west edges at x = 16.36 + 50.4n um and the 16 ``VSS`` straps at
-x = 13.36 + 50.4n um, and each runs from y = 2.151 to 393.129 um. The 11
+The pitch is that of a ``VDD`` and ``VSS`` pair. The 16 ``VDD`` straps on M9
+have their west edges at x = 13.16 + 50.4n um and the 16 ``VSS`` straps at
+x = 10.16 + 50.4n um, and each runs from y = 2.151 to 393.129 um. The 11
 ``VDD`` straps on M8 lie at y = 14.04 + 36.72n um and the 11 ``VSS`` straps
 3 um lower (centres).
 
-The static drop was analysed with the block fed at every crossing of an M9
-strap with an M8 strap of the same net, 50.4 um apart east to west and
-36.72 um north to south, at three points 6 um apart along the M9 strap for a
-16 um pad. Such pads of the two rails would overlap, since their crossings lie
-3 um apart, so a real bump map must interleave them. Your grid must feed the
-block at least as densely as the analysis did for the figures below to hold.
+The static drop is analysed with the block fed from a bump map of one rail a
+site. Each crossing of an M9 pair with an M8 pair is a site, 50.4 um apart east
+to west and 36.72 um north to south, which gives 16 by 11 sites. The rails
+alternate from site to site in a checkerboard, with ``VSS`` at the south-west
+site, so each rail has 88 bumps. A bump sits where its rail's M9 strap
+crosses its rail's M8 strap and feeds the M9 strap at three points 6 um
+apart, for a 16 um pad. ``make feeds`` writes these points into the sign-off
+configuration from the grid settings, and refuses a map whose pads touch.
+Your bumps must feed the block at least as densely as this map for the
+figures below to hold.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. The drop in the chip's grid above the block's M9 pins comes
@@ -527,16 +532,17 @@ on top and must be budgeted at the chip level.
      - Run
    * - ``urmston_rtu``
      - 2.0%
-     - 1.26% on ``VDD`` and 1.47% on ``VSS``, at the north row's lanes
-     - 016
+     - 1.58% on ``VDD`` and 1.76% on ``VSS``, at the north row's lanes, with
+       the bump map above
+     - 020
    * - ``rtu_lane``
      - 1.0%
      - 0.54% on ``VDD`` and 0.52% on ``VSS``
      - 016
 
 The drop analysis adds 6 mW for each ``fakeram7_256x256`` and 2 mW for each
-``fakeram_256x64`` to their Liberty power, and takes 10.46 mW for each lane,
-the power of the lane's own run. The analysis takes each lane's current in at
+``fakeram_256x64`` to their Liberty power, and takes for each lane the power
+of the lane's own run (9.905 mW in run 020). The analysis takes each lane's current in at
 the middle of its M5 pins, so the top's grid crosses each lane row's middle
 with two M6 pairs (record 015).
 
@@ -573,10 +579,10 @@ Known weaknesses
   equivalent only by argument (run 013). The sign-off command's prover for
   equivalent survivors was stopped by a lack of memory at the top, also in
   the release run with the machine to itself (run 018).
-* The static drop was analysed with each rail fed at every crossing of its M9
-  and M8 straps, so the two rails' feed points stand 3 um apart. With the
-  rails' bumps interleaved, the leaf writer's SRAMs see up to 2.75% and the
-  lanes up to 1.9% (record 015).
+* The top's drop of run 020 comes from the ir check alone on the layout of
+  commit 6c3b941, with each lane at the 9.905 mW of its own run. The whole
+  sign-off, and the DRC check of the memory grid's new M8 pairs, have not run
+  on that layout.
 * Both networks span a full row of lanes and share the spine's M6 and M7 with
   the texture bus and its flops. The 10-cycle refill bound leaves no cycle for
   pipelining the refill network or the arbiter loop.

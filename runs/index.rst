@@ -165,6 +165,15 @@ and are estimates.
      - 0
      - 0
      - 773.28 x 395.28 um, 35,071 cells
+   * - 020
+     - urmston_rtu
+     - flow to GDS with the bump map grid, signoff run --only ir: ir passes, 1.58% on VDD and 1.76% on VSS
+     - +31.6
+     - 0
+     - +8.8
+     - 23 at global route, 0 router violations
+     - not judged, the run was stopped
+     - 773.28 x 395.28 um, 37,547 cells in the flow's report
 
 Records
 -------
@@ -188,3 +197,4 @@ Records
 * `017 Release bars on the layouts of commit e58edd6 <017-release-runs.rst>`_
 * `018 Release run from a clean checkout <018-release-run.rst>`_
 * `019 Performance counters for the throughput goal <019-performance-counters.rst>`_
+* `020 Bump map of one rail a site <020-bump-map.rst>`_
