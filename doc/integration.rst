@@ -580,7 +580,7 @@ Known weaknesses
   equivalent survivors was stopped by a lack of memory at the top, also in
   the release run with the machine to itself (run 018).
 * The top's drop of run 020 comes from the ir check alone on the layout of
-  commit 6c3b941, with each lane at the 9.905 mW of its own run. The whole
+  commit 4bb2429, with each lane at the 9.905 mW of its own run. The whole
   sign-off, and the DRC check of the memory grid's new M8 pairs, have not run
   on that layout.
 * Both networks span a full row of lanes and share the spine's M6 and M7 with

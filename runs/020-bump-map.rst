@@ -16,7 +16,7 @@ Before
 On the grid of commit 7687864 the map has 170 sites: the last M9 pair has no
 ``VDD`` strap inside the core, so its six ``VDD`` sites drop out and ``VDD``
 has 82 bumps against 88 of ``VSS``. The ir check on the final layout of that
-grid, with the feed points of commit fb441f4:
+grid, with the feed points of commit e83c37e:
 
 .. code-block:: text
 
@@ -63,7 +63,7 @@ only to compare grids.
 After
 -----
 
-Commit 6c3b941, built to GDS at 6 threads. The ir check on its final layout,
+Commit 4bb2429, built to GDS at 6 threads. The ir check on its final layout,
 with each lane at the 9.905 mW of its own run (194 mW in all):
 
 .. code-block:: text
@@ -77,8 +77,8 @@ with each lane at the 9.905 mW of its own run (194 mW in all):
    :widths: 34 22 22 22
 
    * - Figure
-     - 7687864 grid, fb441f4 map
-     - 6c3b941
+     - 7687864 grid, e83c37e map
+     - 4bb2429
      - Source
    * - Drop, ``VDD``, lanes at 0 mW
      - 2.78%, leaf writer SRAM 0
