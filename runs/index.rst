@@ -174,6 +174,15 @@ and are estimates.
      - 23 at global route, 0 router violations
      - not judged, the run was stopped
      - 773.28 x 395.28 um, 37,547 cells in the flow's report
+   * - 021
+     - rtu_lane
+     - flow to GDS with signals on M2 to M5, signoff run --only drc (three window draws) and --only slack,electrical,routing,antenna: all pass
+     - +22.9
+     - 0
+     - +5.8
+     - 0
+     - 0 (108 of 153 windows at most)
+     - 82.944 x 162.000 um, 42,844 cells
 
 Records
 -------
@@ -198,3 +207,4 @@ Records
 * `018 Release run from a clean checkout <018-release-run.rst>`_
 * `019 Performance counters for the throughput goal <019-performance-counters.rst>`_
 * `020 Bump map of one rail a site <020-bump-map.rst>`_
+* `021 Lane pin access and the counters' full start <021-lane-drc-full-start.rst>`_
