@@ -183,6 +183,24 @@ and are estimates.
      - 0
      - 0 (108 of 153 windows at most)
      - 82.944 x 162.000 um, 42,844 cells
+   * - 022
+     - rtu_lane
+     - make signoff from a clean checkout of c0271e1, whole sign-off: SIGNOFF PASS
+     - +22.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 42,844 cells
+   * - 022
+     - urmston_rtu
+     - make signoff from a clean checkout of c0271e1, whole sign-off: SIGNOFF PASS
+     - +54.9
+     - 0
+     - +8.5
+     - 23 at global route, 0 router violations
+     - 0
+     - 773.28 x 395.28 um, 35,809 cells
 
 Records
 -------
@@ -208,3 +226,4 @@ Records
 * `019 Performance counters for the throughput goal <019-performance-counters.rst>`_
 * `020 Bump map of one rail a site <020-bump-map.rst>`_
 * `021 Lane pin access and the counters' full start <021-lane-drc-full-start.rst>`_
+* `022 make signoff from a clean checkout: Release 1.1 <022-make-signoff.rst>`_
