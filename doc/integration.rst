@@ -9,15 +9,13 @@ and carries the texture unit's return bus from its west edge to its east edge.
 The ports, registers and formats are given in the interface description, and
 the behaviour behind them in the specification.
 
-This is release 1.0, cut at commit e58edd6. The lane ``rtu_lane`` is signed
-off: SIGNOFF PASS in the whole sign-off run of that commit (run 016) and under
-the release bars (run 018). The top ``urmston_rtu`` is not signed off. Every
-one of its checks passes in both runs, the static drop among them, but for
-the throughput goal of eight box tests a cycle: the sign-off bench can count
-them only at the node ports, 7.9968 a cycle, while the own run counts 8.000000
-at the lanes' testers (run 011). That item stands open, so the top ends
-SIGNOFF OPEN in run 016 and SIGNOFF FAIL under the release bars in run 018.
-The figures below name the run that measured them.
+This is release 1.1, signed off at commit c0271e1: ``make signoff`` on a
+clean checkout of that commit gave SIGNOFF PASS for the lane ``rtu_lane`` and
+for the top ``urmston_rtu`` (run 022). Its release run and the hand-off views
+of this section have not been rebuilt for release 1.1 yet; those in the
+hand-off folder of release 1.0 (commit e58edd6, runs 016 and 018) predate the
+performance counters, the lane's ``box_busy`` pin and the top grid of run
+020, whose M9 supply pins lie 3.2 um west of release 1.0's. The figures below name the run that measured them.
 
 Hand-off views
 ==============
@@ -234,9 +232,9 @@ In ``scan_shift`` both clocks run at 100 MHz. ``clk`` feeds a tree inside the
 block that reaches the top's registers and the clock pins of the 16 lanes,
 each of which has its own tree. ``pclk`` reaches only the APB block.
 
-The table gives the clock figures that the sign-off runs of record 016
+The table gives the clock figures that the sign-off runs of record 022
 measured, counting each level's own registers only. The insertion ranges come
-from the own clock check of run 016, which reads the top's tree down to the
+from the own clock check of run 022, which reads the top's tree down to the
 lanes' clock pins.
 
 .. list-table::
@@ -248,29 +246,29 @@ lanes' clock pins.
      - Lane
      - Run
    * - ``clk`` latency
-     - 541 ps
-     - 228 ps
-     - 016
+     - 549 ps
+     - 247 ps
+     - 022
    * - ``clk`` skew
-     - 41.0 ps
-     - 21.7 ps
-     - 016
+     - 45.4 ps
+     - 21.2 ps
+     - 022
    * - ``clk`` skew at the port registers (limit 55.6 ps)
-     - 26.3 ps
-     - 10.0 ps
-     - 016
+     - 33.9 ps
+     - 12.7 ps
+     - 022
    * - clock-pin slew
-     - 38.3 ps
-     - 37.7 ps
-     - 016
+     - 38.5 ps
+     - 40.0 ps
+     - 022
    * - ``clk`` insertion, shortest to longest
-     - 277.0 to 580.1 ps
-     - 199.7 to 264.6 ps
-     - 016
+     - 269.4 to 604.1 ps
+     - 218.3 to 284.7 ps
+     - 022
    * - ``pclk`` insertion, shortest to longest
-     - 128.3 to 158.5 ps
+     - 132.4 to 161.2 ps
      -
-     - 016
+     - 022
 
 Resets
 ======
@@ -532,17 +530,17 @@ on top and must be budgeted at the chip level.
      - Run
    * - ``urmston_rtu``
      - 2.0%
-     - 1.58% on ``VDD`` and 1.76% on ``VSS``, at the north row's lanes, with
+     - 1.61% on ``VDD`` and 1.79% on ``VSS``, at the north row's lanes, with
        the bump map above
-     - 020
+     - 022
    * - ``rtu_lane``
      - 1.0%
-     - 0.54% on ``VDD`` and 0.52% on ``VSS``
-     - 016
+     - 0.62% on the worse rail
+     - 022
 
 The drop analysis adds 6 mW for each ``fakeram7_256x256`` and 2 mW for each
 ``fakeram_256x64`` to their Liberty power, and takes for each lane the power
-of the lane's own run (9.905 mW in run 020). The analysis takes each lane's current in at
+of the lane's own run (10.10 mW in run 022). The analysis takes each lane's current in at
 the middle of its M5 pins, so the top's grid crosses each lane row's middle
 with two M6 pairs (record 015).
 
@@ -556,12 +554,12 @@ with two M6 pairs (record 015).
      - Run
    * - ``urmston_rtu`` with its 16 lanes
      - TT
-     - 202.2 mW
-     - 016
+     - 196.6 mW
+     - 022
    * - ``rtu_lane``, one lane
      - TT
-     - 10.46 mW
-     - 016
+     - 10.10 mW
+     - 022
 
 The activity comes from the testbench's sustained workload at 900 MHz. The
 SRAM power rests on typical-only views, so these figures are estimates.
@@ -579,10 +577,8 @@ Known weaknesses
   equivalent only by argument (run 013). The sign-off command's prover for
   equivalent survivors was stopped by a lack of memory at the top, also in
   the release run with the machine to itself (run 018).
-* The top's drop of run 020 comes from the ir check alone on the layout of
-  commit 4bb2429, with each lane at the 9.905 mW of its own run. The whole
-  sign-off, and the DRC check of the memory grid's new M8 pairs, have not run
-  on that layout.
+* The static drop is judged with the block fed from the bump map above. A
+  chip whose bumps feed the block less densely must analyse its own map.
 * Both networks span a full row of lanes and share the spine's M6 and M7 with
   the texture bus and its flops. The 10-cycle refill bound leaves no cycle for
   pipelining the refill network or the arbiter loop.

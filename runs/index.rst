@@ -198,7 +198,7 @@ and are estimates.
      - +54.9
      - 0
      - +8.5
-     - 23 at global route, 0 router violations
+     - 21 at global route, 0 router violations
      - 0
      - 773.28 x 395.28 um, 35,809 cells
 
