@@ -41,8 +41,9 @@ um, as the locked limits hold.
 hand-off files of Release 1.0 do not describe it (its M9 supply pins moved
 3.2 um west, and it has new registers). Release 1.1 is therefore signed off
 by `make signoff` and not yet released. CI's time still depends on the memory
-left to the mutant check's prover: 545 s in a rehearsal of commit 561fc7d and
-1,312 s on the landing of commit 7687864, against 2,564 s at commit 14c564a
+left to the mutant check's prover: 545 s in a rehearsal of commit 561fc7d
+(prover stopped), 1,312 s on the landing of commit 7687864, and 1,281 s in a
+rehearsal of commit 45fd3d9 (prover ran), against 2,564 s at commit 14c564a
 (section Building and testing); its arrangement is unchanged.
 
 | Target | Required | Measured | Run |
@@ -151,7 +152,10 @@ fixed so that together they take 14 cores: sign-off at 4 jobs, the layout at
 printed when the step fails. A rehearsal of `.ci/run` from a clean clone of
 commit 561fc7d, with an empty HOME, took 9 minutes (545 s), which the sign-off
 group sets (bench 109 s, coverage 143 s, mutants 541 s), and CI on the landing
-of commit 7687864 took 22 minutes (1,312 s). One rehearsal at
+of commit 7687864 took 22 minutes (1,312 s). A rehearsal of commit 45fd3d9 the
+same way took 21 minutes (1,281 s): there the prover ran on the top's five
+surviving mutants, decided none of them, and set the time (mutants 1,277 s,
+bench 100 s, coverage 131 s; the other groups ended within 205 s). One rehearsal at
 commit 14c564a took 43 minutes (2,564 s), with no change to what CI runs
 since commit aacea49 (852 s). The mutant check's equivalence prover, a single
 process that grows past 30 GB, is the one step whose time depends on the
