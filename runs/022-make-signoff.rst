@@ -131,4 +131,20 @@ modes at SS and FF; each failed as it must on its bad input. The throughput
 run read 8.000000 from the counters and from the tester probe, with every
 cycle of the port window counted, and its starved run failed on both.
 
-Not run here: ``make release``, the hand-off views and their timing check.
+After the run, ``make handoff handoff-timing`` in the same checkout built
+the hand-off views from its databases. Their manifests name commit c0271e1
+with local changes, which are the run's own renewal of ``runs/signoff.csv``
+(committed as e7f3d0c). Every supply pin of the top's abstract is on M8 and
+M9 with its blockages, and a fresh timing session on each delivered netlist,
+SPEF and stand-alone SDC gives the project's slack to 0.00 ps at both levels,
+in both modes, at SS and FF:
+
+.. code-block:: text
+
+   urmston_rtu  func        SS     setup       55.21      55.21     0.00
+   urmston_rtu  func        FF     hold         9.00       9.00     0.00
+   PASS handoff timing rtu_lane: 4 cases within 3 ps of the project's constraints
+   PASS handoff timing urmston_rtu: 4 cases within 3 ps of the project's constraints
+
+Not run here: ``make release``, so the hand-off views are not yet those of
+release databases.

@@ -36,10 +36,12 @@ Figures below come from that run unless a row names another. The RTL of this rel
 the outline is unchanged at 773.28 x 395.28 um with lanes of 82.944 x 162.000
 um, as the locked limits hold.
 
-**Open at this commit:** `make release` and the hand-off views
-(`make handoff`, `make handoff-timing`) have not run on Release 1.1; the
-hand-off files of Release 1.0 do not describe it (its M9 supply pins moved
-3.2 um west, and it has new registers). Release 1.1 is therefore signed off
+**Open at this commit:** `make release` has not run on Release 1.1, so the
+release bars are not shown and the hand-off views have not been built from
+release databases. `make handoff handoff-timing` ran on the databases of the
+`make signoff` run and passed (record 022); the hand-off files of Release 1.0
+do not describe Release 1.1 (its M9 supply pins moved 3.2 um west, and it has
+new registers). Release 1.1 is therefore signed off
 by `make signoff` and not yet released. CI's time still depends on the memory
 left to the mutant check's prover: 545 s in a rehearsal of commit 561fc7d
 (prover stopped), 1,312 s on the landing of commit 7687864, and 1,281 s in a
@@ -67,7 +69,7 @@ rehearsal of commit 45fd3d9 (prover ran), against 2,564 s at commit 14c564a
 | Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.1% | 022 |
 | Mutants | 85% of 30, 70% of 20 control | lane 100% and 90%, top 100% and 75%; the same seven survivors as record 013, none in the new logic | 022 |
 | Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must | 022 |
-| Hand-off constraints | stand alone, same slack | not run on Release 1.1 (Release 1.0: 0.00 ps, record 016) | 016 |
+| Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF, on views built by `make handoff handoff-timing` from the databases of this `make signoff` run, not yet from a release run | 022 |
 
 Open items, each with its figure, stand in `signoff/pending`, which is empty
 at this commit. Weaknesses known from analysis or from the runs:
