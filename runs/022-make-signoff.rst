@@ -146,5 +146,17 @@ in both modes, at SS and FF:
    PASS handoff timing rtu_lane: 4 cases within 3 ps of the project's constraints
    PASS handoff timing urmston_rtu: 4 cases within 3 ps of the project's constraints
 
-Not run here: ``make release``, so the hand-off views are not yet those of
-release databases.
+The lane's release bars then ran on the same layout, in the same checkout,
+at 14 jobs (23:09 to 23:41, 32 minutes):
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rtu_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Its record item compared the lane's figures with the ``runs/signoff.csv``
+that this run wrote, and all matched. The top's release bars did not run.
+
+Not run here: ``make release`` from a clean checkout, so the release bars of
+the top are not shown and the hand-off views are not yet those of release
+databases.

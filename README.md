@@ -37,8 +37,9 @@ the outline is unchanged at 773.28 x 395.28 um with lanes of 82.944 x 162.000
 um, as the locked limits hold.
 
 **Open at this commit:** `make release` has not run on Release 1.1, so the
-release bars are not shown and the hand-off views have not been built from
-release databases. `make handoff handoff-timing` ran on the databases of the
+top's release bars are not shown (the lane's passed on the layout of the
+`make signoff` run, record 022) and the hand-off views have not been built
+from release databases. `make handoff handoff-timing` ran on the databases of the
 `make signoff` run and passed (record 022); the hand-off files of Release 1.0
 do not describe Release 1.1 (its M9 supply pins moved 3.2 um west, and it has
 new registers). Release 1.1 is therefore signed off
@@ -52,7 +53,7 @@ rehearsal of commit 45fd3d9 (prover ran), against 2,564 s at commit 14c564a
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, outline goal in force) | 022 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, the throughput goal among them) | 022 |
-| Release bars, both levels | SIGNOFF PASS | not run on Release 1.1 (Release 1.0: lane PASS, top FAIL on the throughput row, record 018) | 018 |
+| Release bars, both levels | SIGNOFF PASS | lane **SIGNOFF PASS** (28 checks) on the layout of this run; top not run, and `make release` not run on Release 1.1 | 022 |
 | Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +22.9 ps, top +54.9 ps (lanes by their views); flat +31.8 ps | 022 |
 | Hold at SS and FF, 10 ps uncertainty | met | lane +5.8 ps, top +8.5 ps at sign-off, both modes; flat +5.2 ps | 022 |
 | Throughput while rays wait in the pool | 8 box tests per cycle | 8.000000 from the block's counters over 5,067 counted cycles, which hold every cycle of record 011's port window (5,063); the own run's tester probe equals the counters exactly | 021, 022 |
