@@ -12,7 +12,9 @@ four more faults in its tests and scripts (C1, C2, C4 and C5). The
 performance counters were reviewed on their specification by a reviewer who
 had no part in them (T1 to T8), and a second reading by another reviewer
 found six more (T9 to T14). The first build of the counters (record 019)
-showed one more fault in the workload run (T15), listed last. The review ran while their RTL
+showed one more fault in the workload run (T15). A directed refill bench case
+added after record 022 found the specification's lanes-full cycle
+one cycle earlier than the RTL's (T16). The review ran while their RTL
 was written, and its fixes went into the specification, the RTL and the
 testbench.
 
@@ -334,3 +336,16 @@ Each finding names the testbench run, assertion or run record that covers it.
        throughput run (the probe's window follows the full start, counts
        equal); counters' unit bench (full start cases); APB crossing bench
        (bit 3 read back and reset)
+   * - T16
+     - The specification put the lanes-full cycle of the full start at the
+       refill arbiter's last grant into a full set. The arbiter's free-slot
+       counts take a grant and a lane's report of a freed slot only at the end
+       of their cycle, so the RTL's first lanes-full cycle is the one after
+       the last grant, and the cycle of a report still reads full.
+     - low
+     - The specification now defines the cycle from the free-slot counts at
+       its start, as the RTL and the throughput probe do. The counted window
+       still holds every cycle of the throughput target's port window.
+     - refill bench (lanes-full case, which judges the report and grant
+       cycles); own throughput run (``lanes_full`` held to the probe's model
+       in every cycle, port window counted cycle by cycle)

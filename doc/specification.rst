@@ -523,15 +523,18 @@ A command over APB reaches the clk side some tens of clk cycles after the
 condition that prompted it, so software cannot start the counters at a chosen
 clk cycle. With ``PERF_CONTROL`` bit 3 (full start) set, the clk side starts
 them itself: after the enable turns on, and after each clear, the counters
-wait until the first cycle in which every slot of every lane holds a ray or
-has been granted one, which is the cycle of the refill arbiter's last grant
-into a full set of 80 rays. From that cycle on they count as described above,
-until the enable turns off or the next clear, after which they wait for such a
-cycle again. The lanes-full condition goes through the same three register
-stages as the waiting condition, so the first counted cycle is that cycle
-itself. Since the grant comes before the ray reaches its lane and asks for its
-root, the counters start no later than the first cycle in which the lanes, as
-seen at the node ports, hold a full set of rays.
+wait until the first cycle that begins with every slot of every lane holding
+a ray or granted one. The refill arbiter decides this from its free-slot
+counts, which take a lane's report of a freed slot and each grant at the end of
+their cycle, so that cycle is the one after the last grant into a full set of
+80 rays, and a freed slot breaks the condition from the cycle after its
+report. From that cycle on the counters count as described above, until the
+enable turns off or the next clear, after which they wait for such a cycle
+again. The lanes-full condition goes through the same three register stages as
+the waiting condition, so the first counted cycle is that cycle itself. Since
+the ray reaches its lane and asks for its root some cycles after its grant, the
+counters start no later than the first cycle in which the lanes, as seen at
+the node ports, hold a full set of rays.
 
 With bit 3 clear, the counters count from the cycle in which the enable
 arrives, as before. The clk side takes bit 3 with the enable in every
