@@ -70,6 +70,13 @@ if build_bench tb_perf_counters \
   done
 fi
 
+if build_bench tb_perf_counters_wide \
+    "$rtl/rtu_pkg.sv" "$rtl/rtu_sync.sv" "$rtl/rtu_perf_counters.sv" "$root/tests/top_units/tb_perf_counters_wide.sv"; then
+  for seed in $(seq 1 "$seeds"); do
+    run_bench tb_perf_counters_wide "$seed"
+  done
+fi
+
 if build_bench tb_texture_pipe \
     "$rtl/models/ICGx1_ASAP7_75t_R.sv" "$rtl/rtu_clock_gate.sv" "$rtl/rtu_texture_pipe.sv" \
     "$root/tests/top_units/tb_texture_pipe.sv"; then
