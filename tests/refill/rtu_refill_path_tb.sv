@@ -26,6 +26,8 @@ module rtu_refill_path_tb;
   logic [31:0]   refill_beat;
   logic [143:0]  refill_ray_id;
   logic [1023:0] refill_data;
+  logic          rays_waiting;
+  logic          lanes_full;
 
   rtu_refill_path dut (
     .clk            (clk),
@@ -42,7 +44,9 @@ module rtu_refill_path_tb;
     .refill_valid   (refill_valid),
     .refill_beat    (refill_beat),
     .refill_ray_id  (refill_ray_id),
-    .refill_data    (refill_data)
+    .refill_data    (refill_data),
+    .rays_waiting   (rays_waiting),
+    .lanes_full     (lanes_full)
   );
 
   // butterfly alone, for the routing check
