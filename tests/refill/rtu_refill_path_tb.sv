@@ -124,6 +124,7 @@ module rtu_refill_path_tb;
 
   // producer
   int                producer_rate;
+  int                offer_limit;
   bit                ray_taken;
   int                accepted_total;
   int                sequence_next;
@@ -461,9 +462,12 @@ module rtu_refill_path_tb;
       ray_in_valid = 1'b0;
       ray_taken = 1'b0;
     end
-    if (!ray_in_valid && random_below(100) < producer_rate) begin
+    if (!ray_in_valid && offer_limit != 0 && random_below(100) < producer_rate) begin
       ray_in_valid = 1'b1;
       ray_in_data = random_ray();
+      if (offer_limit > 0) begin
+        offer_limit--;
+      end
     end
   endtask
 
@@ -885,6 +889,117 @@ module rtu_refill_path_tb;
     $display("drain: every accepted ray reached exactly one lane, occupancy %0d", occupancy);
   endtask
 
+  // Fill the lanes with exactly a full set of rays, then let each lane in turn free one
+  // slot while the pool is empty, so that the slot waits until a ray is offered.
+  task automatic check_lanes_full();
+    int waited;
+    int grant_cycle;
+    logic previous_full;
+    bit previous_judged;
+    int reports_full;
+    int grants_not_full;
+    int errors_before;
+
+    hold_slots = 1'b0;
+    producer_rate = 100;
+    offer_limit = LANES * RAY_SLOTS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < RAY_SLOTS; slot++) begin
+        slot_done[lane][slot] = cycle + 100000;
+      end
+    end
+    hold_mode = 2;
+    waited = 0;
+    while (!(all_lanes_full() && offer_limit == 0 && !ray_in_valid && delivered_next == sequence_next) && waited < 2000) begin
+      step();
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail("lanes did not fill with a set of rays");
+    end
+
+    // hold the full set a while
+    for (int index = 0; index < 8; index++) begin
+      step();
+      if (lanes_full !== 1'b1) begin
+        fail($sformatf("lanes_full %b with every slot holding a ray", lanes_full));
+      end
+    end
+
+    // The free-slot counts take a report and a grant only at the end of their cycle, so
+    // lanes_full reads 1 in the cycle of a report and 0 in the cycle of a grant.
+    reports_full = 0;
+    grants_not_full = 0;
+    errors_before = errors;
+    for (int lane = 0; lane < LANES; lane++) begin
+      // free one slot of this lane only
+      for (int other = 0; other < LANES; other++) begin
+        for (int slot = 0; slot < RAY_SLOTS; slot++) begin
+          slot_done[other][slot] = cycle + 100000;
+        end
+      end
+      finish_one(lane);
+      step();
+      if (slot_free != 16'(1 << lane)) begin
+        fail($sformatf("slot_free %04h, expected lane %0d alone", slot_free, lane));
+      end
+      if (lanes_full !== 1'b1) begin
+        fail($sformatf("lanes_full %b in the cycle of the slot_free report from lane %0d", lanes_full, lane));
+      end else begin
+        reports_full++;
+      end
+
+      // no ray to send, so the slot stays free
+      for (int index = 0; index < 10; index++) begin
+        step();
+        if (lanes_full !== 1'b0) begin
+          fail($sformatf("lanes_full %b with lane %0d waiting for a ray", lanes_full, lane));
+        end
+      end
+
+      // offer one ray and judge each cycle once the next shows whether it was the grant
+      offer_limit = 1;
+      grant_cycle = -1;
+      previous_full = lanes_full;
+      previous_judged = 1'b1;
+      waited = 0;
+      while (grant_cycle < 0 && waited < 40) begin
+        step();
+        waited++;
+        if (refill_valid[lane] && refill_beat[2*lane +: 2] == 2'd0) begin
+          grant_cycle = cycle - 1;
+          if (previous_full !== 1'b0) begin
+            fail($sformatf("lanes_full %b in cycle %0d, the cycle of the grant to lane %0d", previous_full, grant_cycle, lane));
+          end else begin
+            grants_not_full++;
+          end
+        end else if (!previous_judged && previous_full !== 1'b0) begin
+          fail($sformatf("lanes_full %b in cycle %0d, before the grant to lane %0d", previous_full, cycle - 1, lane));
+        end
+        previous_full = lanes_full;
+        previous_judged = 1'b0;
+      end
+      if (grant_cycle < 0) begin
+        fail($sformatf("lane %0d was not granted the ray", lane));
+      end
+      if (refill_valid != 16'(1 << lane)) begin
+        fail($sformatf("refill_valid %04h, expected lane %0d alone", refill_valid, lane));
+      end
+
+      // the slot is taken, so every slot holds or has been granted a ray
+      for (int index = 1; index <= 8; index++) begin
+        if (lanes_full !== 1'b1) begin
+          fail($sformatf("lanes_full %b %0d cycles after the grant to lane %0d", lanes_full, index, lane));
+        end
+        step();
+      end
+    end
+    $display("lanes full: %0d lanes freed one slot each with the pool empty, then took one ray, %0d errors",
+             LANES, errors - errors_before);
+    $display("lanes full: lanes_full read 1 in %0d of %0d report cycles and 0 in %0d of %0d grant cycles",
+             reports_full, LANES, grants_not_full, LANES);
+  endtask
+
   initial begin
     int seed;
     int first_pulse;
@@ -917,6 +1032,7 @@ module rtu_refill_path_tb;
     hold_slots = 1'b0;
     hold_mode = 0;
     producer_rate = 80;
+    offer_limit = -1;
     ray_in_valid = 1'b0;
     ray_taken = 1'b0;
     ray_in_data = '0;
@@ -996,6 +1112,7 @@ module rtu_refill_path_tb;
     random_traffic(10000, "full pool");
 
     drain();
+    check_lanes_full();
 
     $display("rays accepted %0d, delivered %0d, dropped by resets %0d, beats %0d",
              accepted_total, rays_delivered, rays_dropped, beats_total);

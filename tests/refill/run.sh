@@ -33,7 +33,7 @@ status=0
 for seed in $seeds; do
   echo "running seed $seed"
   if "$build/refill_tb" +seed=$seed > "$build/seed$seed.log" 2>&1 && grep -q '^PASS' "$build/seed$seed.log"; then
-    grep -E "^(routing|lane 6|traffic|drain|refill bound|worst|latency|rays|ray port|PASS)" "$build/seed$seed.log"
+    grep -E "^(routing|lane 6|traffic|drain|lanes full|refill bound|worst|latency|rays|ray port|PASS)" "$build/seed$seed.log"
   else
     tail -n 30 "$build/seed$seed.log"
     status=1
