@@ -10,11 +10,12 @@ include flow/Makefile.inc
 include checks.mk
 include handoff.mk
 
-.PHONY: help model-test cases unit-test lane-test refill-test bench throughput feeds feeds-check feeds-check-bad \
+.PHONY: help model-test cases unit-test lane-test refill-test top-units-test unit-benches bench throughput feeds feeds-check feeds-check-bad \
   ci-signoff ci-early ci
 
 help:
 	@echo "make ci           the checks that run on every landing"
+	@echo "make unit-benches the unit, lane, refill path and top unit testbenches"
 	@echo "make bench        the top-level testbench in Verilator"
 	@echo "make throughput   the sustained workload with box tests counted at the lanes' testers"
 	@echo "make feeds        the top's bump feed points for the static drop, from its grid settings"
@@ -44,6 +45,11 @@ lane-test:
 
 refill-test:
 	tests/refill/run.sh
+
+top-units-test:
+	tests/top_units/run.sh
+
+unit-benches: unit-test lane-test refill-test top-units-test
 
 # top-level testbench
 bench:
@@ -124,6 +130,7 @@ ci-layout:
 ci-tests:
 	$(call ci_step,model-test,model-test)
 	$(call ci_step,throughput,throughput JOBS=$(CI_TEST_JOBS))
+	$(call ci_step,unit-benches,unit-benches)
 	$(call ci_step,feeds,feeds-check feeds-check-bad)
 
 # Every level from synthesis to GDS, the whole sign-off of each, and the own checks. The top's

@@ -144,7 +144,8 @@ The test command, which CI runs on every landing:
     make ci
 
 It runs the model's tests, the throughput run, the check of the top's bump feed
-points against its grid, `signoff run --only lock,design,bench,coverage,mutants` on
+points against its grid, the unit benches (`make unit-benches`: arithmetic
+units, lane, refill path and the top's units), `signoff run --only lock,design,bench,coverage,mutants` on
 the top, the lane's flow through placement with its checks (including the
 floorplan and scan check, and that check failing on broken inputs), the
 equivalence of the placed lane with its RTL, and `signoff run --early` on
@@ -170,6 +171,7 @@ later runs, not on the 14c564a run, whose step logs were not kept.
 Other targets:
 
     make bench        # the top-level testbench in Verilator
+    make unit-benches # the arithmetic unit, lane, refill path and top unit testbenches
     make lane-flow    # lane: synthesis to GDS, checks, views, equivalence
     make top-flow     # top: synthesis to GDS, checks and views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
     make cases        # regenerate tests/cases from the model
