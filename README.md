@@ -96,14 +96,13 @@ at this commit. Weaknesses known from analysis or from the runs:
 * The top's global route ends 21 gcell edges over the adjusted capacity (24
   before repair); each has free tracks and detailed routing ends with no
   violation, but the count is not 0 (records 016, 020).
-* Testbench checks of the counters against injected faults outside the
-  repository: a pclk reset keeping the counts was not shown failing; a
-  clk-side enable surviving a clk reset is caught only by the counters' unit
-  bench; the stop at the top value is tested only at small widths in that
-  bench; the clk reset's own term in the full start's started state is masked
-  by the enable's reset, so its mutant could only survive as equivalent; and
-  `lanes_full` ignoring lane 0 fails no test, since grants go in lane order
-  and lane 0 always fills first (record 021).
+* The clk reset's own term in the full start's started state is masked by
+  the enable's reset, so its mutant can only survive, as an equivalent one.
+  The other test gaps of the counters that record 021 listed are closed
+  (record 023): the counts cleared by a pclk reset fail the testbench's APB
+  reset run, a clk-side enable surviving a clk reset fails the counters' and
+  the APB crossing's unit benches, the stop at the top value is tested at the
+  top's widths, and `lanes_full` ignoring lane 0 fails the refill path bench.
 * The drop before the grid change was judged by the check only with the
   lanes at 0 mW (2.78% on VDD); with the lanes' power it was estimated by the
   router's solver alone (record 020).
