@@ -899,7 +899,7 @@ module urmston_rtu_tb;
     int short_lanes;
 
     // Arm the counters with the full start before the first ray, so that they start in the
-    // cycle of the last grant into a full set. No APB write can hit that cycle itself.
+    // cycle after the last grant into a full set. No APB write can hit that cycle itself.
     perf_clear(PERF_ENABLE | PERF_FULL_START, "before the first ray");
 
     // write snapshots behind each other once the lanes hold a full set, keeping both levels
