@@ -201,6 +201,24 @@ and are estimates.
      - 21 at global route, 0 router violations
      - 0
      - 773.28 x 395.28 um, 35,809 cells
+   * - 023
+     - rtu_lane
+     - make release from a clean checkout of c1f57ad (design inputs of c0271e1), signoff run --release: SIGNOFF PASS
+     - +22.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 42,844 cells
+   * - 023
+     - urmston_rtu
+     - make release from a clean checkout of c1f57ad (design inputs of c0271e1), signoff run --release: SIGNOFF PASS
+     - +54.9
+     - 0
+     - +8.5
+     - 21 at global route, 0 router violations
+     - 0
+     - 773.28 x 395.28 um, 35,809 cells
 
 Records
 -------
@@ -227,3 +245,4 @@ Records
 * `020 Bump map of one rail a site <020-bump-map.rst>`_
 * `021 Lane pin access and the counters' full start <021-lane-drc-full-start.rst>`_
 * `022 make signoff from a clean checkout: Release 1.1 <022-make-signoff.rst>`_
+* `023 Release run from a clean checkout: Release 1.1 <023-release-run.rst>`_
