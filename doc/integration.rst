@@ -11,10 +11,11 @@ the behaviour behind them in the specification.
 
 This is release 1.1, signed off at commit c0271e1: ``make signoff`` on a
 clean checkout of that commit gave SIGNOFF PASS for the lane ``rtu_lane`` and
-for the top ``urmston_rtu`` (run 022). Its release run has not been made
-yet. The hand-off views of this section were built by ``make handoff`` from
-the databases of run 022, and their constraints give the project's slack to
-0.00 ps; those of release 1.0 (commit e58edd6, runs 016 and 018) predate the
+for the top ``urmston_rtu`` (run 022), and ``make release`` on a clean
+checkout of the same design gave SIGNOFF PASS at both levels under the
+release bars (run 023). The hand-off views of this section were built by
+``make handoff`` from the databases of run 023, and their constraints give the
+project's slack to 0.00 ps; those of release 1.0 (commit e58edd6, runs 016 and 018) predate the
 performance counters, the lane's ``box_busy`` pin and the top grid of run
 020, whose M9 supply pins lie 3.2 um west of release 1.0's. The figures below name the run that measured them.
 
@@ -83,7 +84,7 @@ for its corner only. Time setup with the SS file and hold with the FF file.
 netlist, SPEF and SDC, and fails when setup or hold slack differs from that of
 the project's constraints by more than 3 ps (records 012 and 016). The views
 of release 1.1 were built by ``make handoff`` from the databases of the
-``make signoff`` run of commit c0271e1 (record 022), and matched the
+release run of commit c0271e1's design (record 023), and matched the
 project's constraints to 0.00 ps in both modes at SS and FF, as those of
 release 1.0 did on its release run (record 018).
 

@@ -12,7 +12,7 @@ logic and four SRAM macros.
 ![Routed top level](doc/figures/urmston_rtu_routed.png)
 
 The picture shows the routed top of `make signoff` at commit c0271e1 (record
-022), with its M6 to M9 wiring: the SRAM column in the west head, lanes 00 to
+022), which the release run drew again byte for byte (record 023), with its M6 to M9 wiring: the SRAM column in the west head, lanes 00 to
 07 in the north row, lanes 08 to 15 mirrored in the south row, and the spine
 between them. Narrow port bands along the north and south edges hold the
 buffers of the node fetch ports, and the memory grid's M8 pairs lie over the
@@ -36,24 +36,26 @@ Figures below come from that run unless a row names another. The RTL of this rel
 the outline is unchanged at 773.28 x 395.28 um with lanes of 82.944 x 162.000
 um, as the locked limits hold.
 
-**Open at this commit:** `make release` has not run on Release 1.1, so the
-top's release bars are not shown (the lane's passed on the layout of the
-`make signoff` run, record 022) and the hand-off views have not been built
-from release databases. `make handoff handoff-timing` ran on the databases of the
-`make signoff` run and passed (record 022); the hand-off files of Release 1.0
-do not describe Release 1.1 (its M9 supply pins moved 3.2 um west, and it has
-new registers). Release 1.1 is therefore signed off
-by `make signoff` and not yet released. CI's time still depends on the memory
-left to the mutant check's prover: 545 s in a rehearsal of commit 561fc7d
-(prover stopped), 1,312 s on the landing of commit 7687864, and 1,281 s in a
-rehearsal of commit 45fd3d9 (prover ran), against 2,564 s at commit 14c564a
-(section Building and testing); its arrangement is unchanged.
+`make -j 3 release` then ran on a clean checkout of commit c1f57ad, whose
+design inputs are those of c0271e1 (record 023): **SIGNOFF PASS at both
+levels under the release bars**, the lane with 28 checks and the top with 30,
+the record check finding every figure equal to record 022's, in 2 hours 47
+minutes. `make handoff handoff-timing` built the hand-off views of Release 1.1
+from that run's databases and gave the project's slack to 0.00 ps at both
+levels, both modes, SS and FF. **Release 1.1 is released** at commit c0271e1's
+design, and `signoff/pending` holds no row for either level.
+
+Since that run, only tests, CI and documents have changed: CI runs the unit benches, which
+close the counters' test gaps of record 021, and the specification's
+lanes-full cycle of the full start was corrected to the RTL's, the cycle
+after the last grant (review row T16, record 023). CI's time still depends on
+the memory left to the mutant check's prover (section Building and testing).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Sign-off, lane | SIGNOFF PASS | **SIGNOFF PASS** (27 checks, outline goal in force) | 022 |
 | Sign-off, top | SIGNOFF PASS | **SIGNOFF PASS** (29 checks, the throughput goal among them) | 022 |
-| Release bars, both levels | SIGNOFF PASS | lane **SIGNOFF PASS** (28 checks) on the layout of this run; top not run, and `make release` not run on Release 1.1 | 022 |
+| Release bars, both levels | SIGNOFF PASS | **SIGNOFF PASS** at both levels by `make release` from a clean checkout, lane 28 checks, top 30, every figure equal to run 022's | 023 |
 | Clock, SS 0.63 V 100 C, 5% OCV, 33 ps setup uncertainty | 1.111 ns | setup slack at sign-off: lane +22.9 ps, top +54.9 ps (lanes by their views); flat +31.8 ps | 022 |
 | Hold at SS and FF, 10 ps uncertainty | met | lane +5.8 ps, top +8.5 ps at sign-off, both modes; flat +5.2 ps | 022 |
 | Throughput while rays wait in the pool | 8 box tests per cycle | 8.000000 from the block's counters over 5,067 counted cycles, which hold every cycle of record 011's port window (5,063); the own run's tester probe equals the counters exactly | 021, 022 |
@@ -70,7 +72,7 @@ rehearsal of commit 45fd3d9 (prover ran), against 2,564 s at commit 14c564a
 | Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.1% | 022 |
 | Mutants | 85% of 30, 70% of 20 control | lane 100% and 90%, top 100% and 75%; the same seven survivors as record 013, none in the new logic | 022 |
 | Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must | 022 |
-| Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF, on views built by `make handoff handoff-timing` from the databases of this `make signoff` run, not yet from a release run | 022 |
+| Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF, on views built by `make handoff handoff-timing` from the databases of the release run | 023 |
 
 Open items, each with its figure, stand in `signoff/pending`, which is empty
 at this commit. Weaknesses known from analysis or from the runs:
@@ -191,5 +193,5 @@ checks as soon as both flows are done, and logs each step's wall time in
 `runs/signoff.csv`. From a clean checkout it took 1 hour 54 minutes on a
 machine of 15 cores and 47 GB (record 022; 3 hours 23 minutes in record 016). `make release` runs both flows,
 then the lane's and the top's release runs one after the other, at 14 jobs
-each (`SIGNOFF_RELEASE_CORES`); from a clean checkout it took 4 hours 10
-minutes on the same machine (record 018).
+each (`SIGNOFF_RELEASE_CORES`); from a clean checkout it took 2 hours 47
+minutes on the same machine (record 023; 4 hours 10 minutes in record 018).
