@@ -160,7 +160,10 @@ group sets (bench 109 s, coverage 143 s, mutants 541 s), and CI on the landing
 of commit 7687864 took 22 minutes (1,312 s). A rehearsal of commit 45fd3d9 the
 same way took 21 minutes (1,281 s): there the prover ran on the top's five
 surviving mutants, decided none of them, and set the time (mutants 1,277 s,
-bench 100 s, coverage 131 s; the other groups ended within 205 s). One rehearsal at
+bench 100 s, coverage 131 s; the other groups ended within 205 s). With the
+unit benches added, a rehearsal of commit a6cec59 took 22 minutes (1,334 s),
+again set by the mutant check with its prover running (1,332 s; the unit
+benches 173 s, the short-test group done within 340 s). One rehearsal at
 commit 14c564a took 43 minutes (2,564 s), with no change to what CI runs
 since commit aacea49 (852 s). The mutant check's equivalence prover, a single
 process that grows past 30 GB, is the one step whose time depends on the
