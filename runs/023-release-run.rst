@@ -145,6 +145,27 @@ to 0.00 ps in all 16 figures:
    PASS handoff timing urmston_rtu: 4 cases within 3 ps of the project's constraints
    PASS supply pins: every supply pin on M8 M9, with blockages
 
+Own checks
+----------
+
+After the hand-off, ``make checks checks-bad throughput CHECK_STAGE=final``
+ran on the same build in 267 s, beside nothing else. Every check passed with
+the figures of record 022 and failed on its bad input, as it must:
+
+.. code-block:: text
+
+   PASS scan shift rtu_lane: 4 chains in 1 s
+   PASS scan shift urmston_rtu: 11 chains in 7 s
+   PASS four-state reset: 197875 checks, 356 of them in reset, 2743 rays in, 3568 records out in 1 s
+   PASS vt share: SLVT 9.6% of 42844 cells, limit 32%
+   PASS vt share: SLVT 10.3% of 721313 cells, limit 32%
+   flat timing: func SS setup WNS 31.8 ps, TNS 0.0 ps; hold worst 26.3 ps, TNS 0.0 ps
+   flat timing: func FF setup WNS 235.7 ps, TNS 0.0 ps; hold worst 5.2 ps, TNS 0.0 ps
+   PASS flat timing: both modes at SS and FF
+   FIGURE box_tests_per_cycle 8.000000
+   FIGURE tester_box_tests_per_cycle 8.000000
+   PASS  starved workload fails on the counters and on the probe, as it must
+
 Tests after the release's sign-off
 ----------------------------------
 
