@@ -71,7 +71,7 @@ the memory left to the mutant check's prover (section Building and testing).
 | DRC and LVS | no class beyond a stock block's | DRC and LVS checks pass at both levels (top: 226,351 markers in 15 rules that stock blocks break too, none judged; the check draws a fifth of the top's windows) | 022 |
 | Coverage | 90% lines and branches | lane 99.8% and 99.2%, top 99.6% and 99.1% | 022 |
 | Mutants | 85% of 30, 70% of 20 control | lane 100% and 90%, top 100% and 75%; the same seven survivors as record 013, none in the new logic | 022 |
-| Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must | 022 |
+| Own checks on the routed data | pass, and fail on a bad input | scan shift (4 and 11 chains), four-state reset, Vt share, clocks, flat timing in both modes at SS and FF, throughput at the testers: all pass and fail as they must, again on the release run's build | 022, 023 |
 | Hand-off constraints | stand alone, same slack | 0.00 ps from the project's constraints at both levels, both modes, SS and FF, on views built by `make handoff handoff-timing` from the databases of the release run | 023 |
 
 Open items, each with its figure, stand in `signoff/pending`, which is empty
