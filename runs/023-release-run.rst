@@ -166,6 +166,24 @@ the figures of record 022 and failed on its bad input, as it must:
    FIGURE tester_box_tests_per_cycle 8.000000
    PASS  starved workload fails on the counters and on the probe, as it must
 
+Two more DRC draws of the top
+-----------------------------
+
+On the same layout, ``signoff run --only drc`` ran twice more with other
+window draws (``--seed 2`` and ``--seed 3``, 7 jobs each, side by side, each
+with its own output folder). Both passed, with stock markers only:
+
+.. code-block:: text
+
+   seed 2: PASS  drc  3 of 3 items passed, 3518 s
+           note: 229480 markers lie in 15 rules that stock blocks break too, and are not judged
+   seed 3: PASS  drc  3 of 3 items passed, 3491 s
+           note: 230752 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Each draw holds 624 of the die's 3,120 windows. How far the three draws of
+the top overlap was not worked out, so the share of the die that they cover
+together is not known.
+
 Tests after the release's sign-off
 ----------------------------------
 

@@ -90,9 +90,11 @@ at this commit. Weaknesses known from analysis or from the runs:
   leaves none out).
 * The lane's stack mutant on the walk tmin is caught by the bench's watchdog
   only after the command's CPU limit, as a hang.
-* The DRC check draws 36 of the lane's 153 windows and a fifth of the top's
-  624. Three draws of the new lane passed (record 021); the rest of its
-  windows and of the top's were not checked.
+* The DRC check draws 36 of the lane's 153 windows and 624 of the top's
+  3,120. Three draws of the new lane passed (record 021), and three of the
+  top, the release run's and those of seeds 2 and 3 (record 023). How far the
+  draws overlap was not worked out, and windows outside them were not
+  checked.
 * The lane's hold slack fell from +10.1 ps to +5.8 ps with signals routed from
   M2 up (record 021).
 * The top's global route ends 21 gcell edges over the adjusted capacity (24
