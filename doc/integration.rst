@@ -278,8 +278,8 @@ Resets
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Both are
 active low, may be asserted asynchronously and are synchronized inside. A
-reset takes effect only while its clock runs, and it must be held at the pin
-for at least 4 cycles of its clock. The node-cache banks must be reset by the
+reset takes effect only while its clock runs. ``rst_n`` must be held at the
+pin for at least 8 clk cycles, and ``presetn`` for at least 4 pclk cycles. The node-cache banks must be reset by the
 same ``rst_n`` as the block, because a slot can reuse a tag at once after the
 reset, so a response to a request made before it must never arrive after it.
 
@@ -287,7 +287,8 @@ Bring the block up in this order:
 
 1. Start ``clk`` and ``pclk``.
 2. Assert ``rst_n``, together with the node-cache banks, and ``presetn``. Hold
-   each for at least 4 cycles of its clock.
+   ``rst_n`` for at least 8 clk cycles and ``presetn`` for at least 4 pclk
+   cycles.
 3. Release both. Their order is free.
 4. Once ``apb_pready`` is high, write ``ROOT``, ``NODE_BASE`` and
    ``POOL_WATERMARK``.

@@ -149,8 +149,9 @@ Ray port
      - ray word
 
 Each accepted ray gets the next ray ID. IDs count from 0 after each clk reset
-and wrap at 512. ``ray_in_ready`` can drop for a cycle without notice, for
-example when a staging read takes the bank that the next fill would write.
+and wrap at 512. ``ray_in_ready`` can drop for one or two cycles in a row
+without notice, for example when a staging read takes the bank that the next
+fill would write.
 
 Leaf port
 ---------
@@ -302,7 +303,8 @@ Texture pass-through
      - data of the transfer
 
 The bus has no back-pressure. While ``tex_out_valid`` is low, ``tex_out_tag``
-and ``tex_out_data`` keep the values of the last transfer.
+and ``tex_out_data`` keep the values of the last transfer, which can be one that
+a clk reset lost.
 
 Node-fetch ports
 ----------------
@@ -442,8 +444,8 @@ Addresses are byte addresses on ``apb_paddr`` and are decoded on all 12 bits.
      - 17
      - 1
      - configuration pending (``ROOT`` or ``NODE_BASE`` received on the clk
-       side but not yet applied, or no configuration applied since the last
-       clk reset)
+       side with a value other than the one in use, or no configuration
+       applied since the last clk reset)
    * -
      -
      -
@@ -549,8 +551,9 @@ A write to ``PERF_STATUS`` or to one of the counter registers also returns
 column gives the reset snapshot, which it reads after ``presetn`` until the
 first real snapshot arrives. Bit 17 shows a write only once the clk side holds
 it, so a read of ``STATUS`` is sure to reflect a write to ``ROOT`` or
-``NODE_BASE`` from 36 pclk cycles after the write's access phase (12 cycles for the crossing
-and a snapshot up to 24 cycles old). The timing of the crossing is given in
+``NODE_BASE`` from 36 pclk cycles after the write's access phase (12 cycles for
+the crossing and a snapshot of a clk cycle up to 24 cycles before the read's
+access phase). The timing of the crossing is given in
 the specification, section Configuration and status crossing.
 
 The counter registers return the last snapshot of the performance counters.
@@ -1036,9 +1039,9 @@ resource, or states that their order is free.
        Records not delivered by then are lost.
    * - texture bus
      - transfer racing ``rst_n``
-     - A transfer offered while ``rst_n`` is low at the pin, or in the first
-       five cycles after it rises, may be lost. All other transfers pass
-       unchanged.
+     - A transfer sampled while ``rst_n`` is low at the pin, or at one of the
+       first five clk edges after it rises, may be lost. All other transfers
+       pass unchanged.
    * - node port
      - response racing ``rst_n``
      - The bank shares ``rst_n`` and drops its responses in flight.

@@ -139,8 +139,8 @@ domain, which the pin bypasses when ``test_mode`` is 1. The synchronized clk
 reset then runs along the spine through two register stages, and both the
 top's clk logic and the lanes take it from the second stage.
 
-The clock must run while a reset is asserted, and a reset must be held at the
-pin for at least 4 cycles of its clock. The synchronized clk reset arrives at
+The clock must run while a reset is asserted. ``rst_n`` must be held at the
+pin for at least 8 clk cycles, and ``presetn`` for at least 4 pclk cycles. The synchronized clk reset arrives at
 the clk logic four or five clk edges after ``rst_n`` changes at the pin (two
 synchronizer stages and two spine stages), and the flops take their reset
 values at the next edge. ``leaf_out_valid`` and ``tex_out_valid`` come
@@ -475,8 +475,9 @@ its own request, and the clk side answers with a snapshot of occupancy, idle,
 pending configuration and the watermark flags, which it loads as it raises its
 acknowledge and holds until the next request. The pclk side takes the held
 snapshot once it sees the acknowledge. A clk reset therefore cannot disturb a
-capture on the pclk side. A ``STATUS`` read returns the last snapshot that has
-arrived, which is at most 24 pclk cycles old.
+capture on the pclk side. All fields of one snapshot come from the same clk
+cycle. A ``STATUS`` read returns the last snapshot that has arrived, which
+shows a clk cycle at most 24 pclk cycles before the read's access phase.
 
 Both acknowledges simply follow their synchronized requests and are never
 reset. Of the three handshakes, ``presetn`` resets only the request flops.
@@ -584,10 +585,11 @@ acknowledge, it copies the snapshot registers into ``PERF_BUSY`` and
 transfer as done and drops its request. A snapshot is thus taken within
 12 pclk cycles of the write's access phase if the handshake was idle, and
 within 24 pclk cycles if a transfer was in flight. It can be read once
-``PERF_STATUS`` shows it done. Both counters in one snapshot come from the
-same clk cycle. Reads of the low and high words in any order give one
-consistent value as long as no snapshot completes between them, so write no
-new snapshot until you have read all four registers.
+``PERF_STATUS`` shows it done. ``PERF_STATUS`` shows a command done no later
+than 24 pclk cycles after the access phase of its write. Both counters in one
+snapshot come from the same clk cycle. Reads of the low and high words in any
+order give one consistent value as long as no snapshot completes between them,
+so write no new snapshot until you have read all four registers.
 
 A snapshot or clear written while one of the same kind is already pending
 merges with it. One written while one is in flight waits as pending and goes
@@ -845,8 +847,9 @@ wait. The target applies under these conditions:
 
 * every internal node of the scene has four children,
 * the node-cache bank presents the header beat 10 cycles after the cycle in
-  which it accepts the request, and the child beats in the following cycles
-  without gaps,
+  which it accepts the request, or in the cycle after its previous response
+  ends if that is later, and the child beats in the following cycles without
+  gaps,
 * the scene's rate of leaf records stays below the leaf port's rate of one per
   cycle, and
 * the pool holds rays that no lane has been sent, which needs a steady supply
