@@ -87,6 +87,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+   "+test=equal",
       "+test=random",
       "+test=rst_clk",
       "+test=rst_apb",

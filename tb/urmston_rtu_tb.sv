@@ -1309,8 +1309,8 @@ module urmston_rtu_tb;
     texture_percent = 20;
     base_offset = 32'h0010_0000;
     case (test_name)
-      "workload": begin
-        ray_limit = 800;
+      "workload", "equal": begin
+        ray_limit = test_name == "workload" ? 800 : 0;
         ray_gap_percent = 0;
         leaf_ready_percent = 100;
         bank_latency_min = 10;
@@ -1417,7 +1417,7 @@ module urmston_rtu_tb;
     texture_quiet <= 1'b0;
 
     case (test_name)
-      "workload": run_workload();
+      "workload", "equal": run_workload();
       "rst_clk": run_clk_reset();
       "rst_apb": run_apb_reset();
       "apb_busy": run_apb_busy();

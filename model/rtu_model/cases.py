@@ -132,6 +132,49 @@ def check_workload(case):
     assert records * 8 < tests / 2, "leaf record rate too high for the workload"
 
 
+# Rays of equal length
+
+EQUAL_RAYS = 900
+EQUAL_CORNER = -16.0
+EQUAL_EXPONENT = 124
+EQUAL_LEAF_STEPS = 5
+
+
+def equal_case():
+    """Two-level tree whose four inner boxes span the whole root, so every ray does the same work."""
+    rng = random.Random(9009)
+    corner = (float_bits(EQUAL_CORNER),) * 3
+    exponent = (EQUAL_EXPONENT,) * 3
+    leaves = iter(range(0x000800, 0x000900))
+
+    # four inner nodes over the full root grid, each with four small leaves
+    root = scenes.NodeSpec(corner, exponent)
+    for _ in range(4):
+        inner = root.add_node((0, 0, 0), (255, 255, 255), scenes.NodeSpec(corner, exponent))
+        for _ in range(4):
+            qlo = tuple(rng.randrange(256 - EQUAL_LEAF_STEPS) for _ in range(3))
+            qhi = tuple(q + EQUAL_LEAF_STEPS for q in qlo)
+            inner.add_leaf(qlo, qhi, next(leaves))
+    memory = scenes.build_memory(root, 0x40, 0x00080000)
+
+    # origins inside every inner box, so that every ray enters all four
+    rays = []
+    for _ in range(EQUAL_RAYS):
+        origin = [rng.uniform(-12, 12) for _ in range(3)]
+        rays.append(make_ray(origin, random_direction(rng), 0.0, 1e30))
+    return Case("equal", memory, rays, "rays of equal length, five nodes and 20 box tests each")
+
+
+def check_equal(case):
+    assert len(case.rays) == EQUAL_RAYS
+    for index, result in enumerate(case.results):
+        assert result.nodes == 5 and result.box_tests == 20, \
+            "ray %d fetches %d nodes and makes %d box tests" % (index, result.nodes, result.box_tests)
+        assert not any(result.overflows)
+    leaf_records = sum(len(result.records) - 1 for result in case.results)
+    assert leaf_records * 8 < EQUAL_RAYS, "too many leaf records for rays of equal length"
+
+
 # Random hierarchy
 
 def random_partition(rng):
@@ -778,6 +821,7 @@ def check_nan_tmax(case):
 
 CASES = [
     ("workload", workload_case, check_workload),
+    ("equal", equal_case, check_equal),
     ("random", random_case, check_random),
     ("overflow", overflow_case, check_overflow),
     ("final", final_case, check_final),

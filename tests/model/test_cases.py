@@ -46,6 +46,35 @@ class CaseFiles(unittest.TestCase):
             self.assertEqual(final >> 55, ray_id % traverse.POOL_ENTRIES)
 
 
+class EqualCase(unittest.TestCase):
+
+    def test_every_ray_fetches_five_nodes_and_tests_twenty_boxes(self):
+        case = cases.equal_case()
+        case.run()
+        cases.check_equal(case)
+        _, children = case.memory.node(case.memory.root)
+        self.assertEqual([(child.leaf, child.qlo, child.qhi) for child in children],
+                         [(False, (0, 0, 0), (255, 255, 255))] * 4)
+        for child in children:
+            _, leaves = case.memory.node(child.ref)
+            self.assertEqual(len(leaves), 4)
+            for leaf in leaves:
+                self.assertTrue(leaf.leaf)
+                self.assertEqual([high - low for low, high in zip(leaf.qlo, leaf.qhi)], [5, 5, 5])
+        self.assertEqual({(result.nodes, result.box_tests) for result in case.results}, {(5, 20)})
+
+    def test_check_fails_on_a_narrow_inner_box(self):
+        case = cases.equal_case()
+
+        # halve the first inner box along x, so that some rays miss it
+        root = case.memory.root
+        child = traverse.decode_child(case.memory.beats[root + 1])
+        case.memory.beats[root + 1] = traverse.encode_child(child.qlo, (127, 255, 255), False, child.ref)
+        case.run()
+        with self.assertRaises(AssertionError):
+            cases.check_equal(case)
+
+
 class Vectors(unittest.TestCase):
 
     def test_repeatable_and_well_formed(self):

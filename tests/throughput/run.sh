@@ -1,7 +1,7 @@
 #!/bin/sh
 # Own throughput run: the top-level testbench with the tester probe, which counts the
 # testers' busy cycles over the counters' own window, holds the counters to it exactly and
-# both to eight box tests a cycle. The second run lengthens the node latency, which must
+# both to eight box tests a cycle. The last run lengthens the node latency, which must
 # starve the testers and fail.
 
 set -u
@@ -37,20 +37,31 @@ fi
 
 failures=0
 
-# the sustained workload must pass, with the counters equal to the testers at eight box tests a cycle
-$build/obj/urmston_rtu_tb +test=workload +period_ns=1.111 > $build/workload.log 2>&1
-status=$?
-last=$(grep -v '^- ' $build/workload.log | tail -n 1)
-grep -h "FIGURE" $build/workload.log
-if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $build/workload.log &&
-   grep -q "FIGURE tester_box_tests_per_cycle" $build/workload.log; then
-  echo "PASS  workload"
-else
-  echo "FAIL  workload: $last"
-  failures=$((failures + 1))
-fi
+# judge a sustained run: the counters equal to the testers, both at eight box tests a cycle
+run_sustained() {
+  echo "running $1"
+  $build/obj/urmston_rtu_tb +test=$1 +period_ns=1.111 > $build/$1.log 2>&1
+  status=$?
+  last=$(grep -v '^- ' $build/$1.log | tail -n 1)
+  grep -h "FIGURE" $build/$1.log
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $build/$1.log &&
+     grep -q "FIGURE tester_box_tests_per_cycle" $build/$1.log; then
+    echo "PASS  $1"
+  else
+    echo "FAIL  $1: $(grep -m 1 'BENCH FAIL' $build/$1.log || echo "$last")"
+    grep -m 4 '^ERROR' $build/$1.log
+    failures=$((failures + 1))
+  fi
+}
+
+run_sustained workload
+
+# Rays of equal length free their slots in bursts, which the refill arbiter must spread over
+# the lanes to keep every tester busy.
+run_sustained equal
 
 # bad input: node responses 40 cycles late starve the testers, which both the counters and the probe must report
+echo "running workload with a node latency of 40 cycles"
 $build/obj/urmston_rtu_tb +test=workload +node_latency=40 +period_ns=1.111 > $build/starved.log 2>&1
 last=$(grep -v '^- ' $build/starved.log | tail -n 1)
 grep -h "FIGURE" $build/starved.log
