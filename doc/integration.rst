@@ -571,9 +571,11 @@ SRAM power rests on typical-only views, so these figures are estimates.
 Known weaknesses
 ================
 
-* The arbiter grants the lowest-numbered lanes first. While the pool runs
-  short of rays, a high-numbered lane can wait without bound, so the latency
-  of a single ray is not bounded. Throughput is not affected.
+* The rate of eight box tests per cycle is measured on the testbench's two
+  sustained workloads (rays of mixed lengths and rays of equal length), not
+  proven for every scene. Freed slots that come faster than one a cycle for
+  longer than a lane's other slots cover its wait would idle testers under
+  any grant order.
 * The lane is about 1.5 times its cell estimate of 25,000 (37,831 cells after
   synthesis in run 007), because node setup and the box tester run at full
   rate. The outline is sized from the synthesized lane.

@@ -646,17 +646,28 @@ Refill arbiter and send register
 --------------------------------
 
 The arbiter keeps a count of free slots per lane, which starts at
-``RAY_SLOTS`` after reset. A lane reports each freed slot with a one-cycle
-pulse on ``slot_free``. In one cycle the arbiter:
+``RAY_SLOTS`` after reset, and a mark on the lanes that come after the last
+grant, which no lane has after reset. A lane reports each freed slot with a
+one-cycle pulse on ``slot_free``. In one cycle the arbiter:
 
 1. adds the pulses to the counts,
 2. marks a lane eligible when its count is above zero and no send position is
    sending to it, up to and including the cycle in which its beat 3 is sent,
-3. grants the lowest-numbered eligible lanes, at most as many as there are free
-   send positions and staged rays,
-4. gives the i-th granted lane (in lane order) the i-th staged ray (in arrival
-   order), and
-5. subtracts the grants from the counts.
+3. puts an eligible lane in the leading group when it carries the mark and its
+   count was above zero before this cycle's pulse, and every other eligible
+   lane in the trailing group,
+4. grants the lowest-numbered lanes of the leading group, then the
+   lowest-numbered lanes of the trailing group, at most as many in all as
+   there are free send positions and staged rays,
+5. gives the i-th granted lane (in lane order) the i-th staged ray (in arrival
+   order),
+6. moves the mark to the lanes above the highest granted lane of the trailing
+   group, or above the highest granted lane if only leading lanes were
+   granted, and keeps it when nothing is granted, and
+7. subtracts the grants from the counts.
+
+The grants thus go round the lanes, starting after the last lane served, and
+fill every free send position that has a staged ray and an eligible lane.
 
 This loop closes in one cycle and is not pipelined. A lane gets at most one
 ray at a time, because its port takes one beat a cycle. Two rays to one lane
@@ -771,12 +782,14 @@ another slot waiting, because a lane port takes one ray every four cycles.
 Grant order and waiting
 -----------------------
 
-Because the arbiter grants the lowest-numbered lanes first, a high-numbered
-lane can be kept waiting while the pool runs short of rays. Each ray that
-arrives then goes to a lower lane that has freed a slot again. Waits of about
-12,000 cycles were seen in the refill path's unit testbench, in a phase in
-which a high watermark of 24 rays kept the pool short. Throughput is not
-affected, but the latency of a single ray is not bounded.
+From the cycle after a lane's first eligible cycle, at most 15 rays go to
+other lanes before its grant, at most one to each. In the first eligible cycle
+itself up to four more can go ahead, because a lane whose count was zero
+before the pulse trails the leading group in that cycle. The leading group
+takes no ``slot_free`` pulse, so that the late pulses pass no more gates than
+the trailing group's prefix count. The RTL asserts the bound of 15. A lane
+that keeps freeing slots therefore cannot hold back a higher lane, and the
+waits of a burst of freed slots are shared among the lanes.
 
 Result path
 ===========
@@ -856,11 +869,13 @@ wait. The target applies under these conditions:
   of rays and a high watermark of at least 16 x ``RAY_SLOTS`` + 32.
 
 The block measures the figure itself with its performance counters. The
-testbench's sustained workload enables the counters once the lanes have
-first held a full set of rays (16 x ``RAY_SLOTS``), as seen at the node ports,
-takes a snapshot after the last record, reads both counters over APB and
-prints ``FIGURE box_tests_per_cycle`` as ``PERF_BUSY / (2 x PERF_CYCLES)``
-with six decimals. The full rate reads exactly 8.000000. The counters give the
+testbench has two sustained workloads, one of rays of mixed lengths
+(``workload``) and one of 900 rays that each fetch the same five nodes
+(``equal``). Each enables the counters once the lanes have first held a full
+set of rays (16 x ``RAY_SLOTS``), as seen at the node ports, takes a snapshot
+after the last record, reads both counters over APB and prints
+``FIGURE box_tests_per_cycle`` as ``PERF_BUSY / (2 x PERF_CYCLES)`` with six
+decimals. The full rate reads exactly 8.000000. The counters give the
 target's figure only under the conditions above. With a low high watermark,
 for example, rays wait in transit while lanes have free slots, and the
 counters then read below 8.
@@ -938,6 +953,12 @@ cycle in which it is present at a port or in a register.
 The loop is 28 cycles, which is 19 + ``SETUP_LATENCY`` + ``TESTER_LATENCY``.
 Four slots would allow 24 cycles and five allow 32, so ``RAY_SLOTS`` is 5, the
 smallest value from 3 to 6 with 8 x (``RAY_SLOTS`` - 1) >= 28.
+
+Rays of equal length in lanes that filled together free their slots in
+bursts, for a while more than one a cycle, which is more than the send
+positions refill. The arbiter's round (section Grant order and waiting) then
+shares the waits among the lanes, so that each lane's wait stays short enough
+for its other slots to cover. The ``equal`` workload measures this case.
 
 The other hits of the node are pushed onto the stack, two per cycle, in
 ``c28`` and ``c29``, off the loop. The stack then ends as if all hits had been

@@ -37,8 +37,10 @@ module rtu_refill_path
 
   // arbiter
   logic [LANES-1:0]                waiting;
-  logic [LANES-1:0]                eligible;
+  logic [LANES-1:0]                leading;
+  logic [LANES-1:0]                trailing;
   logic [3:0]                      limit;
+  logic [3:0]                      trailing_limit;
   logic [LANES-1:0]                grant;
   logic [3:0]                      grant_total;
   logic [4*LANES-1:0]              grant_below;
@@ -104,8 +106,10 @@ module rtu_refill_path
     .free_positions (free_positions),
     .staged_count   (staged_count),
     .waiting        (waiting),
-    .eligible       (eligible),
+    .leading         (leading),
+    .trailing       (trailing),
     .limit          (limit),
+    .trailing_limit (trailing_limit),
     .grant          (grant),
     .grant_total    (grant_total),
     .grant_below    (grant_below),
@@ -117,8 +121,10 @@ module rtu_refill_path
     .rst_n         (rst_n),
     .head          (head),
     .arrive        (arrive),
-    .eligible      (eligible),
-    .limit         (limit),
+    .leading         (leading),
+    .trailing       (trailing),
+    .limit          (limit),
+    .trailing_limit (trailing_limit),
     .grant_total   (grant_total),
     .grant_below   (grant_below),
     .grant_order   (grant_order),

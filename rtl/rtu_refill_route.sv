@@ -8,8 +8,10 @@ module rtu_refill_route
   input  logic [LANES*SEND_POSITIONS-1:0]           lane,
   input  logic [SEND_POSITIONS-1:0]                 load,
   input  logic [2*SEND_POSITIONS-1:0]               order,
-  input  logic [LANES-1:0]                          eligible,
+  input  logic [LANES-1:0]                          leading,
+  input  logic [LANES-1:0]                          trailing,
   input  logic [3:0]                                limit,
+  input  logic [3:0]                                trailing_limit,
   input  logic [4*LANES-1:0]                        grant_below,
   output logic [SEND_POSITIONS*SEND_POSITIONS-1:0]  rank_next,
   output logic [STAGES*PAIRS-1:0]                   crossed_next
@@ -17,13 +19,15 @@ module rtu_refill_route
 
   // The route is worked out a cycle ahead from the positions that keep
   // sending (known early) and this cycle's grants (late). Each position counts
-  // the eligible lanes below its own lane in a tree of its own, so the grants
-  // reach the rank flops without a select after the arbiter's prefix.
+  // the leading and the trailing lanes below its own lane in trees of its own,
+  // so the grants reach the rank flops without a select after the arbiter's
+  // prefix.
 
   logic [LANES-1:0] position_lane [0:SEND_POSITIONS-1];
   logic [LANES-1:0] lanes_below [0:SEND_POSITIONS-1];
   logic [1:0]       position_order [0:SEND_POSITIONS-1];
-  logic [3:0]       node [0:4][0:LANES-1];
+  logic [3:0]       leading_node [0:4][0:LANES-1];
+  logic [3:0]       trailing_node [0:4][0:LANES-1];
   logic [3:0]       grants_under [0:SEND_POSITIONS-1];
   logic [3:0]       continuing_under [0:SEND_POSITIONS-1];
   logic [3:0]       ahead [0:SEND_POSITIONS-1];
@@ -46,14 +50,16 @@ module rtu_refill_route
     // Count the grants below each position's lane
     for (int position = 0; position < SEND_POSITIONS; position++) begin
       for (int index = 0; index < LANES; index++) begin
-        node[0][index] = {3'b000, eligible[index] & lanes_below[position][index]};
+        leading_node[0][index] = {3'b000, leading[index] & lanes_below[position][index]};
+        trailing_node[0][index] = {3'b000, trailing[index] & lanes_below[position][index]};
       end
       for (int level = 0; level < 4; level++) begin
         for (int index = 0; index < (LANES >> (level + 1)); index++) begin
-          node[level+1][index] = thermometer_sum(node[level][2*index], node[level][2*index+1]);
+          leading_node[level+1][index] = thermometer_sum(leading_node[level][2*index], leading_node[level][2*index+1]);
+          trailing_node[level+1][index] = thermometer_sum(trailing_node[level][2*index], trailing_node[level][2*index+1]);
         end
       end
-      grants_under[position] = node[4][0] & limit;
+      grants_under[position] = thermometer_sum(leading_node[4][0] & limit, trailing_node[4][0] & trailing_limit);
     end
 
     // Count the continuing lanes below each position's lane
