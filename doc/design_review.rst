@@ -14,7 +14,10 @@ had no part in them (T1 to T8), and a second reading by another reviewer
 found six more (T9 to T14). The first build of the counters (record 019)
 showed one more fault in the workload run (T15). A directed refill bench case
 added after record 022 found the specification's lanes-full cycle
-one cycle earlier than the RTL's (T16). The review ran while their RTL
+one cycle earlier than the RTL's (T16). A workload of rays of equal length
+found the throughput target missed under the lowest-lane-first grant (T17),
+and the new grant order was reviewed on the specification by a reviewer who
+had no part in it, on paper (A1 to A9). The review ran while their RTL
 was written, and its fixes went into the specification, the RTL and the
 testbench.
 
@@ -349,3 +352,91 @@ Each finding names the testbench run, assertion or run record that covers it.
      - refill bench (lanes-full case, which judges the report and grant
        cycles); own throughput run (``lanes_full`` held to the probe's model
        in every cycle, port window counted cycle by cycle)
+   * - T17
+     - Rays of equal length (each fetches the same five nodes) free the
+       slots of the lanes filled first together, for about 40 cycles more
+       than the one a cycle that the send positions refill. The
+       lowest-numbered lanes take every grant, lanes 8, 9, 13 and 14 wait
+       with free slots and their testers idle: 7.994126 box tests a cycle.
+     - high
+     - The grants go round the lanes from the one after the last lane
+       served (specification, Refill arbiter and send register). The ray
+       order within a cycle, the one-cycle loop and the refill bound stay.
+     - ``equal`` run of the testbench and of the own throughput run (reads
+       8.000000); refill bench (grant order modelled from the
+       specification, directed case); arbiter assertions (every free
+       position granted, leading lanes first, wait bound); record 024
+   * - A1
+     - The interface's row on the staging window and send positions still
+       gave the lowest-lane-first grant. With the mark on lanes 10 to 15 and
+       lanes 2, 11, 12, 13 and 14 eligible with four positions, the rule
+       grants 11 to 14 and the row grants 2, 11, 12 and 13.
+     - medium
+     - The row gives the round and the wait bound, and the row on a lane's
+       slot count says that a lane whose count was zero trails in the
+       cycle of its pulse.
+     - refill bench, whose model of the grant is written from the
+       specification
+   * - A2
+     - The refill bound's assertion did not say when it applies. Nine lanes
+       freeing a slot in c0 get their grants in c1, c5 and c9, so lane 8's
+       slot is loaded in c14.
+     - medium
+     - Lane 8 has eight rays ahead, so the bound's third condition does not
+       hold and the bound does not apply. The specification now says that
+       the assertion covers every freed slot that meets the three
+       conditions, counted as stated.
+     - refill-bound assertion in every testbench run, which counts the rays
+       ahead as the conditions state; refill bench
+   * - A3
+     - The requirements ask for the 10-cycle refill while rays are staged,
+       with no limit on the rays ahead, and nine lanes as in A2 miss it.
+     - medium
+     - No change. The bound holds under the conditions that review row R2
+       set, because a lane port takes one ray every four cycles, and the new
+       order does not change them.
+     - as R2
+   * - A4
+     - "Before its grant" was not defined for the wait bound. A lane granted
+       in the same cycle as the waiting lane can be its second grant in the
+       window.
+     - low
+     - The bound counts grants from the cycle after the first eligible cycle
+       up to the cycle before the grant.
+     - arbiter wait-bound assertion; refill bench's wait check
+   * - A5
+     - "The grants go round the lanes" is not exact for a lane whose count was
+       zero before its pulse, which comes after the lower lanes in that
+       cycle.
+     - low
+     - The specification states the exception.
+     - refill bench
+   * - A6
+     - The requirements' "in lane order" now holds only for the rays of one
+       cycle's grants, not for the choice among eligible lanes.
+     - low
+     - The specification states that reading. The refill network's
+       order-preserving expand needs only the order within a cycle.
+     - send register's route assertions in every testbench run; refill bench
+   * - A7
+     - The specification said that the late pulses pass no more gates than
+       the trailing group's prefix count. They also reach the sum of both
+       groups' counts, the staged-ray select, the next route, the counts and
+       the mark.
+     - low
+     - The specification lists these paths.
+     - top layout and sign-off timing, record 024
+   * - A8
+     - The clk reset's list left out the arbiter's mark, and the verification
+       section named two asserted rules, not three.
+     - low
+     - Both added.
+     - rst_clk run; refill bench reset
+   * - A9
+     - The staged count of each cycle depends on the pool's read latency and
+       the window's refill, which the specification does not give cycle by
+       cycle, so the block's grants cannot be modelled from it alone.
+     - low
+     - No change. The refill bench checks the arbiter against the staged
+       count it observes, and the bound needs only the conditions of R2.
+     - refill bench; refill-bound assertion

@@ -186,8 +186,8 @@ Reset of the clk domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_n`` clears the pool, the staging window, the send register, the
-arbiter's slot counts (each restarts at ``RAY_SLOTS``), all lane slots and the
-leaf buffer. Rays accepted before the reset are lost with their records, and
+arbiter's slot counts (each restarts at ``RAY_SLOTS``) and its mark (no lane
+carries it), all lane slots and the leaf buffer. Rays accepted before the reset are lost with their records, and
 ray IDs restart at 0. A texture transfer still inside the block is lost.
 
 The node-cache banks share ``rst_n`` with the block, so no response to a
@@ -666,8 +666,12 @@ one-cycle pulse on ``slot_free``. In one cycle the arbiter:
    granted, and keeps it when nothing is granted, and
 7. subtracts the grants from the counts.
 
-The grants thus go round the lanes, starting after the last lane served, and
-fill every free send position that has a staged ray and an eligible lane.
+The grants thus go round the lanes, starting after the last lane served,
+except that a lane whose count was zero before its pulse comes after the other
+lanes in that cycle. They fill every free send position that has a staged ray
+and an eligible lane. Lane order applies within each cycle's grants, whose
+rays go out in lane order by step 5, and not to the choice among more
+eligible lanes than free positions.
 
 This loop closes in one cycle and is not pipelined. A lane gets at most one
 ray at a time, because its port takes one beat a cycle. Two rays to one lane
@@ -721,8 +725,10 @@ latest when all of the following hold:
 * at most seven rays go ahead of it, counting the rays still being sent in
   ``c1`` and the grants to other lanes from ``c1`` up to its own grant.
 
-The top asserts the bound at the send register in this form: beat 3 for the
-lane leaves no later than ``c9``, so the slot is written in ``c10``. In an idle
+The top asserts the bound at the send register for every freed slot that
+meets the three conditions, counted as they are stated above, in this form:
+beat 3 for the lane leaves no later than ``c9``, so the slot is written in
+``c10``. In an idle
 block the slot is granted in ``c1`` and loaded with beat 3 at the end of
 ``c6``.
 
@@ -782,14 +788,20 @@ another slot waiting, because a lane port takes one ray every four cycles.
 Grant order and waiting
 -----------------------
 
-From the cycle after a lane's first eligible cycle, at most 15 rays go to
-other lanes before its grant, at most one to each. In the first eligible cycle
-itself up to four more can go ahead, because a lane whose count was zero
-before the pulse trails the leading group in that cycle. The leading group
-takes no ``slot_free`` pulse, so that the late pulses pass no more gates than
-the trailing group's prefix count. The RTL asserts the bound of 15. A lane
-that keeps freeing slots therefore cannot hold back a higher lane, and the
-waits of a burst of freed slots are shared among the lanes.
+From the cycle after a lane's first eligible cycle up to the cycle before its
+grant, at most 15 rays go to other lanes, at most one to each. Grants to other
+lanes in the cycle of its own grant do not delay it and are not counted. In
+the first eligible cycle itself up to four more can go ahead, because a lane
+whose count was zero before the pulse trails the leading group in that cycle.
+The RTL asserts the bound of 15. A lane that keeps freeing slots therefore
+cannot hold back a higher lane, and the waits of a burst of freed slots are
+shared among the lanes.
+
+The leading group takes no ``slot_free`` pulse, so that the limit left to the
+trailing group comes from registered signals. The pulses still pass the
+trailing group's prefix count, the sum of both groups' counts below each lane
+(which sets each granted lane's staged ray and the next cycle's route), the
+counts and the mark. These paths close in the layout of the top.
 
 Result path
 ===========
@@ -1285,9 +1297,9 @@ node-cache banks from a BVH image, and checks each ray's records in order
 against the model. It tests each reset alone, in mid-traffic, with an access in
 the first cycle after the reset ends.
 
-Two rules cannot be seen at the ports and are asserted in the RTL, where a
-failing assertion fails the testbench. These are the refill bound and the
-leaf-buffer bank rule. The design review's table names the run that covers
+Three rules cannot be seen at the ports and are asserted in the RTL, where a
+failing assertion fails the testbench. These are the refill bound, the
+arbiter's wait bound of 15 grants and the leaf-buffer bank rule. The design review's table names the run that covers
 each finding.
 
 The run table in ``runs/`` gives the results of the testbench, the flow and
