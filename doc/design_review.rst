@@ -406,8 +406,8 @@ Each finding names the testbench run, assertion or run record that covers it.
      - arbiter wait-bound assertion; refill bench's wait check
    * - A5
      - "The grants go round the lanes" is not exact for a lane whose count was
-       zero before its pulse, which comes after the lower lanes in that
-       cycle.
+       zero before its pulse, which comes after the leading group in that
+       cycle and among the trailing lanes by lane number.
      - low
      - The specification states the exception.
      - refill bench

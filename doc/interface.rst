@@ -958,18 +958,18 @@ resource, or states that their order is free.
      - more eligible lanes than free send positions or staged rays
      - The grants go round the lanes from the one after the last lane served.
        A lane whose count was zero before this cycle's ``slot_free`` pulse
-       comes after the other eligible lanes in that cycle. The i-th granted
-       lane in lane order gets the i-th staged ray in arrival order. The other
-       lanes keep their counts and wait. From the cycle after a lane's first
+       comes after the leading group in that cycle. The i-th granted lane in
+       lane order gets the i-th staged ray in arrival order. The other lanes
+       keep their counts and wait. From the cycle after a lane's first
        eligible cycle, at most 15 rays go to other lanes before the cycle of
        its grant, and at most four more in that first cycle. The
        specification, section Refill arbiter and send register, gives the
-       rule step by step.
+       rule and its groups step by step.
    * - slot count of a lane
      - ``slot_free`` pulse and a grant in one cycle
      - Both apply in that cycle, and the pulse counts toward the lane's
        eligibility in that cycle. A lane whose count was zero before the pulse
-       comes after the other eligible lanes in that cycle.
+       is in the trailing group in that cycle.
    * - lane slots
      - a ray arrives while several slots are empty
      - The lowest-numbered empty slot takes it.

@@ -667,8 +667,9 @@ one-cycle pulse on ``slot_free``. In one cycle the arbiter:
 7. subtracts the grants from the counts.
 
 The grants thus go round the lanes, starting after the last lane served,
-except that a lane whose count was zero before its pulse comes after the other
-lanes in that cycle. They fill every free send position that has a staged ray
+except that a lane whose count was zero before its pulse comes after the
+leading group in that cycle and takes its place among the trailing lanes by
+lane number. They fill every free send position that has a staged ray
 and an eligible lane. Lane order applies within each cycle's grants, whose
 rays go out in lane order by step 5, and not to the choice among more
 eligible lanes than free positions.
