@@ -160,6 +160,24 @@ module rtu_refill_path_tb;
   int                unsent_before;
   int                sequence_before;
   int                hold_mode;
+  logic [15:0]       quick_lanes;
+
+  // grant order model
+  bit                marked [LANES];
+  logic [15:0]       leading_before;
+  logic [15:0]       trailing_before;
+  logic [15:0]       expected_before;
+  logic [15:0]       granted_seen;
+
+  // wait bound model
+  localparam int WAIT_LIMIT = 15;
+  bit                wait_open [LANES];
+  int                wait_first [LANES];
+  int                wait_others [LANES];
+  int                wait_by_lane [LANES][LANES];
+  bit                wait_repeated [LANES];
+  int                wait_worst;
+  int                wait_closed;
 
   // results
   int                beats_total;
@@ -172,12 +190,13 @@ module rtu_refill_path_tb;
   int                bound_worst;
   int                burst_worst;
   int                last_fill_cycle [LANES];
+  int                error_limit;
 
   // Count a failure and stop after too many
   task automatic fail(string message);
     $display("ERROR cycle %0d: %s", cycle, message);
     errors++;
-    if (errors > 20) begin
+    if (errors > error_limit) begin
       $display("FAIL too many errors");
       $finish;
     end
@@ -359,11 +378,32 @@ module rtu_refill_path_tb;
       initial_credit[lane] = RAY_SLOTS;
       count_model[lane] = RAY_SLOTS;
       eligible_before[lane] = 1'b0;
+      marked[lane] = 1'b0;
+      wait_open[lane] = 1'b0;
     end
+    leading_before = '0;
+    trailing_before = '0;
+    expected_before = '0;
   endtask
 
+  // List the lanes of a mask
+  function automatic string lane_list(logic [15:0] lanes);
+    string text;
+
+    if (lanes == '0) begin
+      return "none";
+    end
+    text = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        text = (text == "") ? $sformatf("%0d", lane) : $sformatf("%s %0d", text, lane);
+      end
+    end
+    return text;
+  endfunction
+
   // Pick how long a lane keeps a ray
-  function automatic int hold_time();
+  function automatic int hold_time(int lane);
     int choice;
 
     choice = random_below(100);
@@ -372,6 +412,9 @@ module rtu_refill_path_tb;
     end
     if (hold_mode == 2) begin
       return 1000;
+    end
+    if (hold_mode == 3) begin
+      return quick_lanes[lane] ? 1 : 1000;
     end
     if (choice < 30) begin
       return 1 + random_below(8);
@@ -606,7 +649,7 @@ module rtu_refill_path_tb;
         end
         if (slot < RAY_SLOTS) begin
           slot_used[lane][slot] = 1'b1;
-          slot_done[lane][slot] = cycle + hold_time();
+          slot_done[lane][slot] = cycle + hold_time(lane);
           slot_entry[lane][slot] = receive_sequence[lane] % POOL_ENTRIES;
         end
         ray_by_sequence.delete(receive_sequence[lane]);
@@ -647,27 +690,71 @@ module rtu_refill_path_tb;
       end
     end
 
-    // Check last cycle's grants against the lanes that were eligible then
+    // Check last cycle's grants against the grant order
+    granted_seen = '0;
     foreach (granted_lanes[index]) begin
       int lane;
 
       lane = granted_lanes[index];
+      granted_seen[lane] = 1'b1;
       count_model[lane]--;
       if (!eligible_before[lane]) begin
         fail($sformatf("lane %0d granted while not eligible", lane));
       end
-      for (int lower = 0; lower < lane; lower++) begin
-        bit granted;
+    end
+    if (granted_seen != expected_before) begin
+      fail($sformatf("lanes %s granted in cycle %0d, the grant order gives lanes %s (leading %s, trailing %s)",
+                     lane_list(granted_seen), cycle - 1, lane_list(expected_before),
+                     lane_list(leading_before), lane_list(trailing_before)));
+    end
 
-        granted = 1'b0;
-        foreach (granted_lanes[other]) begin
-          if (granted_lanes[other] == lower) begin
-            granted = 1'b1;
+    // Move the mark past the last lane served
+    if (granted_seen != '0) begin
+      logic [15:0] served;
+      int highest;
+
+      served = ((granted_seen & trailing_before) != '0) ? (granted_seen & trailing_before) : granted_seen;
+      highest = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (served[lane]) begin
+          highest = lane;
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        marked[lane] = lane > highest;
+      end
+    end
+
+    // Count the grants to other lanes while a lane waits, from the cycle after its first eligible one
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!wait_open[lane]) begin
+        continue;
+      end
+      if (granted_seen[lane]) begin
+        wait_open[lane] = 1'b0;
+        wait_closed++;
+        if (wait_others[lane] > wait_worst) begin
+          wait_worst = wait_others[lane];
+        end
+        continue;
+      end
+      if (cycle - 1 == wait_first[lane]) begin
+        continue;
+      end
+      for (int other = 0; other < LANES; other++) begin
+        if (granted_seen[other]) begin
+          wait_others[lane]++;
+          wait_by_lane[lane][other]++;
+          if (wait_by_lane[lane][other] == 2 && !wait_repeated[lane]) begin
+            wait_repeated[lane] = 1'b1;
+            fail($sformatf("lane %0d: second grant to lane %0d while it waits, eligible since cycle %0d",
+                           lane, other, wait_first[lane]));
           end
         end
-        if (eligible_before[lower] && !granted) begin
-          fail($sformatf("lane %0d granted ahead of eligible lane %0d", lane, lower));
-        end
+      end
+      if (wait_others[lane] > WAIT_LIMIT && wait_others[lane] - $countones(granted_seen) <= WAIT_LIMIT) begin
+        fail($sformatf("lane %0d: %0d grants to other lanes while it waits, eligible since cycle %0d (limit %0d)",
+                       lane, wait_others[lane], wait_first[lane], WAIT_LIMIT));
       end
     end
 
@@ -682,18 +769,49 @@ module rtu_refill_path_tb;
     end
     staged_before = int'(dut.u_window.staged_count);
 
-    // Note which lanes are eligible now, then add this cycle's pulses.
-    // A pulse counts for the latency figures when its lane has nothing else
-    // waiting or arriving and the pool holds at least 8 rays not yet sent.
+    // Note which lanes are eligible now and their groups, then add this cycle's
+    // pulses. A pulse counts for the latency figures when its lane has nothing
+    // else waiting or arriving and the pool holds at least 8 rays not yet sent.
     for (int lane = 0; lane < LANES; lane++) begin
       eligible_now[lane] = (count_model[lane] > 0 || slot_free[lane]) && !refill_valid[lane];
       eligible_before[lane] = eligible_now[lane];
+      leading_before[lane] = eligible_now[lane] && marked[lane] && count_model[lane] > 0;
+      trailing_before[lane] = eligible_now[lane] && !leading_before[lane];
+      if (eligible_now[lane] && !wait_open[lane]) begin
+        wait_open[lane] = 1'b1;
+        wait_first[lane] = cycle;
+        wait_others[lane] = 0;
+        wait_repeated[lane] = 1'b0;
+        for (int other = 0; other < LANES; other++) begin
+          wait_by_lane[lane][other] = 0;
+        end
+      end
       if (slot_free[lane]) begin
         pulse_lone[lane].push_back(count_model[lane] == 0 && !refill_valid[lane] && unsent_before >= 8);
         count_model[lane]++;
       end
       if (count_model[lane] > RAY_SLOTS) begin
         fail($sformatf("lane %0d: count model above the slot count", lane));
+      end
+    end
+
+    // Grant the leading lanes from the lowest, then the trailing ones
+    begin
+      int room;
+
+      room = (free_before < staged_before) ? free_before : staged_before;
+      expected_before = '0;
+      for (int lane = 0; lane < LANES && room > 0; lane++) begin
+        if (leading_before[lane]) begin
+          expected_before[lane] = 1'b1;
+          room--;
+        end
+      end
+      for (int lane = 0; lane < LANES && room > 0; lane++) begin
+        if (trailing_before[lane]) begin
+          expected_before[lane] = 1'b1;
+          room--;
+        end
       end
     end
     watermark_seen = watermark_high;
@@ -828,7 +946,89 @@ module rtu_refill_path_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       for (int slot = 0; slot < RAY_SLOTS; slot++) begin
         if (slot_used[lane][slot]) begin
-          slot_done[lane][slot] = cycle + hold_time();
+          slot_done[lane][slot] = cycle + hold_time(lane);
+        end
+      end
+    end
+  endtask
+
+  // Free a slot in lanes 0 to 7 and 12 in one cycle, d0, and one in lane 13
+  // in d9, and let lanes 0 to 7 free each new ray at once. Lowest-first would
+  // keep lane 12 waiting. Lane 13 leads in d12, after lanes 3 to 7, only if
+  // the mark stays above the last trailing lane served in d8.
+  task automatic check_grant_round();
+    logic [15:0] expected [28];
+    int start;
+    int errors_before;
+    int lane12_cycle;
+
+    // Give the grants that the order sets from d0 on
+    foreach (expected[offset]) begin
+      expected[offset] = '0;
+    end
+    expected[0] = 16'h000F;
+    expected[4] = 16'h00F0;
+    expected[8] = 16'h1007;
+    expected[12] = 16'h0078;
+    expected[16] = 16'h2083;
+    expected[20] = 16'h003C;
+    expected[24] = 16'h00C3;
+
+    // Clear the mark with a lone grant to lane 15
+    fill_lanes();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < RAY_SLOTS; slot++) begin
+        slot_done[lane][slot] = cycle + 1000;
+      end
+    end
+    hold_mode = 3;
+    quick_lanes = '0;
+    finish_one(15);
+    hold_slots = 1'b0;
+    for (int index = 0; index < 20; index++) begin
+      step();
+    end
+
+    // Free the slots and follow the grants
+    quick_lanes = 16'h00FF;
+    for (int lane = 0; lane < 8; lane++) begin
+      finish_one(lane);
+    end
+    finish_one(12);
+    start = cycle + 1;
+    slot_done[13][0] = start + 9;
+    errors_before = errors;
+    lane12_cycle = -1;
+    while (cycle < start + 28) begin
+      int offset;
+
+      step();
+      offset = cycle - 1 - start;
+      if (offset < 0) begin
+        continue;
+      end
+      if (granted_seen[12]) begin
+        lane12_cycle = offset;
+      end
+      if (granted_seen != expected[offset]) begin
+        fail($sformatf("round: lanes %s granted in d%0d, expected lanes %s",
+                       lane_list(granted_seen), offset, lane_list(expected[offset])));
+      end
+    end
+    if (lane12_cycle < 0) begin
+      fail("round: lane 12 not granted from d0 to d27");
+    end else begin
+      $display("grant round: grants checked from d0 to d27, lane 12 granted in d%0d (expected d8, ahead of eligible lane 3), %0d errors",
+               lane12_cycle, errors - errors_before);
+    end
+
+    // Let the held rays go again
+    hold_mode = 0;
+    quick_lanes = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int slot = 0; slot < RAY_SLOTS; slot++) begin
+        if (slot_used[lane][slot]) begin
+          slot_done[lane][slot] = cycle + hold_time(lane);
         end
       end
     end
@@ -1008,6 +1208,9 @@ module rtu_refill_path_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("error_limit=%d", error_limit)) begin
+      error_limit = 20;
+    end
     random_state = 32'h9E3779B9 ^ unsigned'(seed);
     void'(next_random());
     $display("seed %0d", seed);
@@ -1020,6 +1223,9 @@ module rtu_refill_path_tb;
     rays_dropped = 0;
     latency_worst = 0;
     burst_worst = 0;
+    wait_worst = 0;
+    wait_closed = 0;
+    quick_lanes = '0;
     bound_watches = 0;
     bound_qualified = 0;
     bound_worst = 0;
@@ -1061,6 +1267,8 @@ module rtu_refill_path_tb;
     end
     configured_request = 1'b1;
     $display("reset: ray_in_ready held low until configured");
+
+    check_grant_round();
 
     // Serve bursts of freed slots
     burst(16'h00FF, "lanes 0-7");
@@ -1123,6 +1331,8 @@ module rtu_refill_path_tb;
     $display("refill bound: %0d slots followed, %0d within its condition, worst %0d cycles to the last beat's send (limit %0d)",
              bound_watches, bound_qualified, bound_worst, 9);
     $display("worst refill latency in bursts of up to eight lanes: %0d cycles", burst_worst);
+    $display("wait bound: %0d grants followed, worst %0d grants to other lanes from the cycle after the first eligible one (limit %0d)",
+             wait_closed, wait_worst, WAIT_LIMIT);
     report_latency();
     if (errors == 0) begin
       $display("PASS");
