@@ -87,7 +87,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-   "+test=equal",
+      "+test=equal",
       "+test=random",
       "+test=rst_clk",
       "+test=rst_apb",
@@ -97,7 +97,6 @@
       "+test=drain",
       "+test=burst",
       "+test=fpspecial",
-      "+test=texture",
       "+test=nan_tmax"
     ]
   },

@@ -84,7 +84,6 @@
       "+test=drain",
       "+test=burst",
       "+test=fpspecial",
-      "+test=texture",
       "+test=nan_tmax"
     ]
   },

@@ -4,9 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench
+build=${BUILD:-build/bench}
 jobs=${JOBS:-2}
-tests=${*:-"workload equal random rst_clk rst_apb apb_busy overflow final drain burst fpspecial texture nan_tmax"}
+tests=${*:-"workload equal random rst_clk rst_apb apb_busy overflow final drain burst fpspecial nan_tmax"}
 mkdir -p $build
 
 # list the sources, packages first

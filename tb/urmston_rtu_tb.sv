@@ -1279,15 +1279,22 @@ module urmston_rtu_tb;
     run_rays(case_rays);
   endtask
 
+  // step the texture bus load while the rays run
   task automatic run_texture();
+    int checked;
     texture_percent = 100;
     ray_stop = case_rays;
     ray_enable = 1'b1;
     wait_clk(200);
+    note($sformatf("texture bus at 100%%: %0d transfers checked", texture_transfers));
+    checked = texture_transfers;
     texture_percent = 50;
     wait_clk(200);
+    note($sformatf("texture bus at 50%%: %0d transfers checked", texture_transfers - checked));
+    checked = texture_transfers;
     texture_percent = 90;
     run_rays(case_rays);
+    note($sformatf("texture bus at 90%%: %0d transfers checked", texture_transfers - checked));
   endtask
 
   // main sequence
@@ -1359,9 +1366,6 @@ module urmston_rtu_tb;
         bank_stall_percent = 0;
         bank_gap_percent = 0;
       end
-      "texture": begin
-        case_name = "final";
-      end
       "final", "fpspecial", "overflow": begin
       end
       "nan_tmax": begin
@@ -1422,7 +1426,7 @@ module urmston_rtu_tb;
       "rst_apb": run_apb_reset();
       "apb_busy": run_apb_busy();
       "drain": run_drain();
-      "texture": run_texture();
+      "final": run_texture();
       default: run_rays(case_rays);
     endcase
 
