@@ -17,7 +17,7 @@ help:
 	@echo "make ci           the checks that run on every landing"
 	@echo "make unit-benches the unit, lane, refill path and top unit testbenches"
 	@echo "make bench        the top-level testbench in Verilator"
-	@echo "make throughput   the sustained workload with box tests counted at the lanes' testers"
+	@echo "make throughput   both sustained workloads with box tests counted at the lanes' testers"
 	@echo "make feeds        the top's bump feed points for the static drop, from its grid settings"
 	@echo "make lane-flow    lane: synthesis to GDS, checks, views and equivalence"
 	@echo "make top-flow     top: synthesis to GDS, checks and views"

@@ -219,6 +219,33 @@ and are estimates.
      - 21 at global route, 0 router violations
      - 0
      - 773.28 x 395.28 um, 35,809 cells
+   * - 024
+     - urmston_rtu
+     - flow to detailed route with the round grant order (commit cb2fa85), flow's own timing
+     - +55.1
+     - 0
+     - +9.0
+     - 15 at global route (19 first), 0 router violations
+     - n/a
+     - 773.28 x 395.28 um, 36,552 cells
+   * - 024
+     - rtu_lane
+     - make signoff from a clean checkout of f8986ce, whole sign-off: SIGNOFF PASS
+     - +22.9
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 82.944 x 162.000 um, 42,844 cells
+   * - 024
+     - urmston_rtu
+     - make signoff from a clean checkout of f8986ce, whole sign-off: SIGNOFF PASS
+     - +46.2
+     - 0
+     - +8.7
+     - 15 at global route, 0 router violations
+     - 0
+     - 773.28 x 395.28 um, 36,552 cells
 
 Records
 -------
@@ -246,3 +273,4 @@ Records
 * `021 Lane pin access and the counters' full start <021-lane-drc-full-start.rst>`_
 * `022 make signoff from a clean checkout: Release 1.1 <022-make-signoff.rst>`_
 * `023 Release run from a clean checkout: Release 1.1 <023-release-run.rst>`_
+* `024 Refill grant order for rays of equal length, and make signoff <024-grant-round.rst>`_
