@@ -9,15 +9,17 @@ and carries the texture unit's return bus from its west edge to its east edge.
 The ports, registers and formats are given in the interface description, and
 the behaviour behind them in the specification.
 
-This is release 1.1, signed off at commit c0271e1: ``make signoff`` on a
-clean checkout of that commit gave SIGNOFF PASS for the lane ``rtu_lane`` and
-for the top ``urmston_rtu`` (run 022), and ``make release`` on a clean
-checkout of the same design gave SIGNOFF PASS at both levels under the
-release bars (run 023). The hand-off views of this section were built by
-``make handoff`` from the databases of run 023, and their constraints give the
-project's slack to 0.00 ps; those of release 1.0 (commit e58edd6, runs 016 and 018) predate the
-performance counters, the lane's ``box_busy`` pin and the top grid of run
-020, whose M9 supply pins lie 3.2 um west of release 1.0's. The figures below name the run that measured them.
+This design is signed off at commit f8986ce: ``make signoff`` on a clean
+checkout of that commit gave SIGNOFF PASS for the lane ``rtu_lane`` and for
+the top ``urmston_rtu`` (run 024). It differs from release 1.1 (commit
+c0271e1, runs 022 and 023) in the refill arbiter's grant order alone, and
+its ports and pins are those of release 1.1. The release bars have not
+run on it. The hand-off views of this section were built by ``make handoff``
+from the databases of run 024, and their constraints give the project's slack
+to 0.00 ps; those of release 1.0 (commit e58edd6, runs 016 and 018) predate
+the performance counters, the lane's ``box_busy`` pin and the top grid of run
+020, whose M9 supply pins lie 3.2 um west of release 1.0's. The figures below
+name the run that measured them.
 
 Hand-off views
 ==============
@@ -83,10 +85,10 @@ for its corner only. Time setup with the SS file and hold with the FF file.
 ``make handoff-timing`` times each level in fresh sessions on the delivered
 netlist, SPEF and SDC, and fails when setup or hold slack differs from that of
 the project's constraints by more than 3 ps (records 012 and 016). The views
-of release 1.1 were built by ``make handoff`` from the databases of the
-release run of commit c0271e1's design (record 023), and matched the
-project's constraints to 0.00 ps in both modes at SS and FF, as those of
-release 1.0 did on its release run (record 018).
+of commit f8986ce's design were built by ``make handoff`` from the databases
+of its sign-off run (record 024), and matched the project's constraints to
+0.00 ps in both modes at SS and FF, as those of release 1.1 (record 023) and
+release 1.0 (record 018) did on their release runs.
 
 Placement and pins
 ==================
@@ -235,10 +237,13 @@ In ``scan_shift`` both clocks run at 100 MHz. ``clk`` feeds a tree inside the
 block that reaches the top's registers and the clock pins of the 16 lanes,
 each of which has its own tree. ``pclk`` reaches only the APB block.
 
-The table gives the clock figures that the sign-off runs of record 022
-measured, counting each level's own registers only. The insertion ranges come
-from the own clock check of run 022, which reads the top's tree down to the
-lanes' clock pins.
+The table gives the clock figures that the sign-off runs measured, counting
+each level's own registers only. The latency is the mean clock arrival at the
+port registers at SS. The insertion ranges come from the own clock check,
+which reads the top's tree down to the lanes' clock pins. The lane's layout is
+the same in runs 022 and 024, and so are its figures. The top's skew over all
+its registers was read in run 022 only, on the layout before the grant order
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -249,29 +254,29 @@ lanes' clock pins.
      - Lane
      - Run
    * - ``clk`` latency
-     - 549 ps
+     - 541 ps
      - 247 ps
-     - 022
+     - 024
    * - ``clk`` skew
-     - 45.4 ps
+     - 45.4 ps (run 022)
      - 21.2 ps
      - 022
    * - ``clk`` skew at the port registers (limit 55.6 ps)
-     - 33.9 ps
+     - 30.1 ps
      - 12.7 ps
-     - 022
+     - 024
    * - clock-pin slew
-     - 38.5 ps
+     - 51.2 ps
      - 40.0 ps
-     - 022
+     - 024
    * - ``clk`` insertion, shortest to longest
-     - 269.4 to 604.1 ps
+     - 267.7 to 589.3 ps
      - 218.3 to 284.7 ps
-     - 022
+     - 024
    * - ``pclk`` insertion, shortest to longest
-     - 132.4 to 161.2 ps
+     - 133.0 to 162.7 ps
      -
-     - 022
+     - 024
 
 Resets
 ======
@@ -534,17 +539,17 @@ on top and must be budgeted at the chip level.
      - Run
    * - ``urmston_rtu``
      - 2.0%
-     - 1.61% on ``VDD`` and 1.79% on ``VSS``, at the north row's lanes, with
+     - 1.63% on ``VDD`` and 1.81% on ``VSS``, at the north row's lanes, with
        the bump map above
-     - 022
+     - 024
    * - ``rtu_lane``
      - 1.0%
      - 0.62% on the worse rail
-     - 022
+     - 024
 
 The drop analysis adds 6 mW for each ``fakeram7_256x256`` and 2 mW for each
 ``fakeram_256x64`` to their Liberty power, and takes for each lane the power
-of the lane's own run (10.10 mW in run 022). The analysis takes each lane's current in at
+of the lane's own run (10.19 mW in run 024). The analysis takes each lane's current in at
 the middle of its M5 pins, so the top's grid crosses each lane row's middle
 with two M6 pairs (record 015).
 
@@ -558,12 +563,12 @@ with two M6 pairs (record 015).
      - Run
    * - ``urmston_rtu`` with its 16 lanes
      - TT
-     - 196.6 mW
-     - 022
+     - 197.9 mW
+     - 024
    * - ``rtu_lane``, one lane
      - TT
-     - 10.10 mW
-     - 022
+     - 10.19 mW
+     - 024
 
 The activity comes from the testbench's sustained workload at 900 MHz. The
 SRAM power rests on typical-only views, so these figures are estimates.
