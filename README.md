@@ -35,7 +35,7 @@ the function changed since Release 1.1.
 checks and the top with 29, and every own check on the routed data passing
 and failing as it must on its bad input, in 2 hours 22 minutes. Figures
 below come from that run unless a row names another. Later commits change
-only documents and `runs/`. The outline is unchanged at 773.28 x 395.28 um
+only documents, `runs/` and a help line of the Makefile. The outline is unchanged at 773.28 x 395.28 um
 with lanes of 82.944 x 162.000 um, as the locked limits hold.
 `make handoff handoff-timing` built the hand-off views from that run's
 databases and gave the project's slack to 0.00 ps at both levels, both
